@@ -19,9 +19,12 @@ help:
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
 	@echo "make check-cells   placed instance count and SLVT share (CELLS_DB, default the placed database)"
 	@echo "make check-cells-rejects  the cell check on a copy of the placed design turned to SLVT, which must fail"
+	@echo "make scan-shift    trace every scan chain and simulate its shift (SCAN_DB, default the final database)"
+	@echo "make scan-shift-rejects  the scan shift check on two broken copies of the database, which must fail"
+	@echo "make check-reserved-rejects  the floorplan check on a routed copy with a wire on a reserved track, which must fail"
 	@echo "make early         sign-off's early run on the placed design"
 	@echo "make ci            what .ci/run runs"
-	@echo "make signoff       the whole flow to GDS, sign-off and the project's own checks (not yet run to the end)"
+	@echo "make signoff       the whole flow to GDS, sign-off and the project's own checks"
 
 # Lint the RTL with the macro and clock gate models
 .PHONY: lint
@@ -73,6 +76,36 @@ check-cells-rejects: $(if $(CELLS_DB),,place)
 	grep -q '^FAIL SLVT' $(FLOW_WORK)/cases/slvt_cells.log
 	! grep -q '^exit status 0$$' $(FLOW_WORK)/cases/slvt_cells.log
 
+# Trace every scan chain and simulate its shift in $(1), building in $(2)
+SCAN_WORK := build/scanshift
+scan_shift_run = SCAN_DB=$(1) SCAN_WORK=$(2) FLOW_HOME=$(FLOW_HOME) \
+    openroad -no_init -no_splash -exit scripts/scan_shift.tcl
+
+# Trace and shift every scan chain, on SCAN_DB if given, else on the final database
+.PHONY: scan-shift
+scan-shift: $(if $(SCAN_DB),,final)
+	$(call scan_shift_run,$(or $(SCAN_DB),$(FLOW_RESULTS)/6_final.odb),$(SCAN_WORK)/check)
+
+# Cross two chains in one copy of the database and hold a flop out of shift in another, and require
+# the scan shift check to reject the first by its trace and the second by its simulation
+.PHONY: scan-shift-rejects
+scan-shift-rejects: $(if $(SCAN_DB),,final)
+	rm -rf $(SCAN_WORK)/cases
+	mkdir -p $(SCAN_WORK)/cases
+	SCAN_DB=$(or $(SCAN_DB),$(FLOW_RESULTS)/6_final.odb) SCAN_CASE_DB=$(SCAN_WORK)/cases/scan_crossed_chains.odb \
+	    openroad -no_init -no_splash -exit tests/cases/scan_crossed_chains.tcl
+	{ $(call scan_shift_run,$(SCAN_WORK)/cases/scan_crossed_chains.odb,$(SCAN_WORK)/cases/scan_crossed_chains); \
+	    echo "exit status $$?"; } 2>&1 | tee $(SCAN_WORK)/cases/scan_crossed_chains.log
+	grep -q '^FAIL chain [0-9]*: scan_in\[[0-9]*\] ends at scan_out' $(SCAN_WORK)/cases/scan_crossed_chains.log
+	! grep -q '^exit status 0$$' $(SCAN_WORK)/cases/scan_crossed_chains.log
+	SCAN_DB=$(or $(SCAN_DB),$(FLOW_RESULTS)/6_final.odb) SCAN_CASE_DB=$(SCAN_WORK)/cases/scan_enable_tied.odb \
+	    openroad -no_init -no_splash -exit tests/cases/scan_enable_tied.tcl
+	{ $(call scan_shift_run,$(SCAN_WORK)/cases/scan_enable_tied.odb,$(SCAN_WORK)/cases/scan_enable_tied); \
+	    echo "exit status $$?"; } 2>&1 | tee $(SCAN_WORK)/cases/scan_enable_tied.log
+	grep -q '^PASS chains: lengths' $(SCAN_WORK)/cases/scan_enable_tied.log
+	grep -q '^FAIL shift: chain ' $(SCAN_WORK)/cases/scan_enable_tied.log
+	! grep -q '^exit status 0$$' $(SCAN_WORK)/cases/scan_enable_tied.log
+
 # Run sign-off's early checks on the placed database
 .PHONY: early
 early: global-place
@@ -87,8 +120,9 @@ ci: test xcheck xcheck-rejects check-flow check-floorplan check-floorplan-reject
 .PHONY: signoff
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tpe || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D results=$(FLOW_RESULTS) --out build/signoff/tpe || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-cells CELLS_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	exit $$status

@@ -92,5 +92,8 @@ export POST_CTS_TCL           = flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
+# Global route: timing repair without the setup margin, which is judged after extraction
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+
 # Final report: the platform gives M8 and M9 no resistance
 export PRE_FINAL_REPORT_TCL = flow/final_report.tcl

@@ -26,17 +26,18 @@ flow_global_place_settings = GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PLACE_DENS
     POST_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_TCL TPE_SCAN_CHAINS
 flow_place_settings =
 flow_cts_settings = PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST
-flow_route_settings =
+flow_global_route_settings = PRE_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS
+flow_route_settings = DETAILED_ROUTE_ARGS
 flow_final_settings = PRE_FINAL_REPORT_TCL
 flow_later_settings = $(flow_floorplan_settings) $(flow_global_place_settings) $(flow_place_settings) \
-    $(flow_cts_settings) $(flow_route_settings) $(flow_final_settings)
+    $(flow_cts_settings) $(flow_global_route_settings) $(flow_route_settings) $(flow_final_settings)
 
-# Print the config lines that set the named variables, and the lines that no later stage reads
+# Print the config lines that set the named variables, and the settings that no later stage reads
 flow_empty :=
 flow_space := $(flow_empty) $(flow_empty)
 flow_pattern = '^(override +)?(export +)?($(subst $(flow_space),|,$(strip $(1))))[[:space:]]*[:?+]?='
 flow_settings = $(if $(strip $(1)),grep -E $(call flow_pattern,$(1)) $(FLOW_CONFIG) || true,true)
-flow_other_settings = grep -v -E $(call flow_pattern,$(flow_later_settings)) $(FLOW_CONFIG)
+flow_other_settings = grep -v -E $(call flow_pattern,$(flow_later_settings)) $(FLOW_CONFIG) | grep -v -E '^[[:space:]]*(\#|$$$$)'
 
 # Settings given on the command line, and the effective values of the config's defaults that the
 # command line or the environment may override (the RTL files are hashed by content instead)
@@ -76,7 +77,9 @@ flow_clean_global    = $(FLOW_MAKE) clean_place clean_cts clean_route clean_fini
 flow_clean_place     = rm -f $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place.* && \
                        $(FLOW_MAKE) clean_cts clean_route clean_finish >/dev/null
 flow_clean_cts       = $(FLOW_MAKE) clean_cts clean_route clean_finish >/dev/null
-flow_clean_route     = $(FLOW_MAKE) clean_route clean_finish >/dev/null
+flow_clean_global_route = $(FLOW_MAKE) clean_route clean_finish >/dev/null
+flow_clean_route     = rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* && \
+                       $(FLOW_MAKE) clean_finish >/dev/null
 flow_clean_final     = $(FLOW_MAKE) clean_finish >/dev/null
 
 # Synthesis to a netlist: RTL, the config's other settings and the tools' versions
@@ -113,10 +116,15 @@ $(eval $(call flow_stage,cts,place,flow/cts.tcl flow/post_cts.tcl,\
     $(call flow_settings,$(flow_cts_settings)),\
     $(FLOW_RESULTS)/4_cts.odb,$(flow_clean_cts),do-cts))
 
-# Global and detailed routing
-$(eval $(call flow_stage,route,cts,/dev/null,\
+# Global routing with timing repair on its parasitics
+$(eval $(call flow_stage,global-route,cts,flow/global_route.tcl,\
+    $(call flow_settings,$(flow_global_route_settings)),\
+    $(FLOW_RESULTS)/5_1_grt.odb,$(flow_clean_global_route),do-5_1_grt))
+
+# Detailed routing, antenna repair and fill cells
+$(eval $(call flow_stage,route,global-route,/dev/null,\
     $(call flow_settings,$(flow_route_settings)),\
-    $(FLOW_RESULTS)/5_route.odb,$(flow_clean_route),do-route))
+    $(FLOW_RESULTS)/5_route.odb,$(flow_clean_route),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 
 # Fill, final report and GDS
 $(eval $(call flow_stage,final,route,flow/final_report.tcl,\
@@ -133,10 +141,10 @@ check-flow: global-place
 	        openroad -no_init -no_splash -exit scripts/check_flow.tcl || exit 1; \
 	done
 
-# Hold the placed design and the flow's settings to the floorplan and scan targets
+# Hold the placed design, or FLOORPLAN_DB if given, and the flow's settings to the floorplan and scan targets
 .PHONY: check-floorplan
-check-floorplan: global-place
-	FLOW_DB=$(FLOW_RESULTS)/3_3_place_gp.odb FLOW_SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb \
+check-floorplan: $(if $(FLOORPLAN_DB),,global-place)
+	FLOW_DB=$(or $(FLOORPLAN_DB),$(FLOW_RESULTS)/3_3_place_gp.odb) FLOW_SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Build the placed design with bank 0 turned to R0, and require the floorplan check to reject it
@@ -147,3 +155,15 @@ check-floorplan-rejects: global-place
 	    openroad -no_init -no_splash -exit tests/cases/rotated_macro.tcl
 	! FLOW_DB=$(FLOW_WORK)/cases/rotated_macro.odb FLOW_SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Lay a wire on a reserved M7 track of the routed design, and require the floorplan check to reject it
+.PHONY: check-reserved-rejects
+check-reserved-rejects: $(if $(FLOORPLAN_DB),,route)
+	mkdir -p $(FLOW_WORK)/cases
+	FLOW_DB=$(or $(FLOORPLAN_DB),$(FLOW_RESULTS)/5_route.odb) FLOW_CASE_DB=$(FLOW_WORK)/cases/reserved_track_wire.odb \
+	    openroad -no_init -no_splash -exit tests/cases/reserved_track_wire.tcl
+	{ FLOW_DB=$(FLOW_WORK)/cases/reserved_track_wire.odb FLOW_SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb \
+	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; echo "exit status $$?"; } \
+	    2>&1 | tee $(FLOW_WORK)/cases/reserved_track_wire.log
+	grep -q '^FAIL reserved tracks: .*reserved_track_probe' $(FLOW_WORK)/cases/reserved_track_wire.log
+	! grep -q '^exit status 0$$' $(FLOW_WORK)/cases/reserved_track_wire.log

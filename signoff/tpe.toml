@@ -111,8 +111,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and their lockup latch are stitched by the flow after global placement"
 
+# Power on the workload run. The supplies are fed at the top level's bumps, one rail every
+# 43.2 um across and about 52 um up the block's M9 straps, the two rails staggered, so the drop
+# includes the block's own M9 and not only what lies below it.
 [power]
 workload = "test=workload"
+sources.VDD = [["M9", 28.96, 26.0], ["M9", 28.96, 78.0], ["M9", 28.96, 129.0], ["M9", 28.96, 181.0], ["M9", 72.16, 26.0], ["M9", 72.16, 78.0], ["M9", 72.16, 129.0], ["M9", 72.16, 181.0], ["M9", 115.36, 26.0], ["M9", 115.36, 78.0], ["M9", 115.36, 129.0], ["M9", 115.36, 181.0]]
+sources.VSS = [["M9", 4.16, 52.0], ["M9", 4.16, 103.0], ["M9", 4.16, 155.0], ["M9", 47.36, 52.0], ["M9", 47.36, 103.0], ["M9", 47.36, 155.0], ["M9", 90.56, 52.0], ["M9", 90.56, 103.0], ["M9", 90.56, 155.0], ["M9", 133.76, 52.0], ["M9", 133.76, 103.0], ["M9", 133.76, 155.0]]
 
 # Upper pair index bits of a beat
 [[allow]]

@@ -1,0 +1,81 @@
+# Hand-off constraints
+
+# Read the job's settings
+set handoff_dir $::env(HANDOFF_DIR)
+set work_dir $::env(HANDOFF_WORK)
+file mkdir $handoff_dir $work_dir
+
+proc fail {message} {
+    puts "FAIL constraints: $message"
+    exit 1
+}
+
+# Inline every project file that the SDC sources, in place of its source line. The installed
+# sign-off helper stays a source line, because the top level's tools have it too. With drop_drivers,
+# leave out set_driving_cell, which write_timing_model would count into every arc of the model.
+proc resolve {path drop_drivers} {
+    if {![file readable $path]} {
+        fail "cannot read $path"
+    }
+    set file [open $path]
+    set lines [split [read $file] \n]
+    close $file
+    set text {}
+    set command {}
+    foreach line $lines {
+        append command $line
+        if {[regexp {\\$} $line]} {
+            append command \n
+            continue
+        }
+        if {$command eq ""} {
+            lappend text ""
+        } elseif {[regexp {^\s*source\s+(constraints/\S+)\s*$} $command -> sourced]} {
+            lappend text "# Inlined from $sourced" {*}[resolve $sourced $drop_drivers] "# End of $sourced"
+        } elseif {[regexp {^\s*source\s} $command] && ![regexp {^\s*source\s+/opt/signoff/sdc\.tcl\s*$} $command]} {
+            fail "$path sources a file that this job does not know: $command"
+        } elseif {$drop_drivers && [regexp {^\s*set_driving_cell\s} $command]} {
+            lappend text "# Left out for the block's timing model: $command"
+        } else {
+            lappend text {*}[split $command \n]
+        }
+        set command {}
+    }
+    return $text
+}
+
+# Count the commands of one name in a resolved text, comments aside
+proc count_commands {text name} {
+    return [llength [lsearch -all -regexp $text "^\\s*$name\\s"]]
+}
+
+# Write each mode's constraints as one file, and its copy for the timing models
+foreach mode {func shift} {
+    set entry constraints/$mode.sdc
+    set handoff [resolve $entry 0]
+    set views [resolve $entry 1]
+
+    set sources [lsearch -all -inline -regexp $handoff {^\s*source\s}]
+    if {$sources ne [list {source /opt/signoff/sdc.tcl}]} {
+        fail "$mode: expected one source line, of the sign-off helper, and found: $sources"
+    }
+    set drivers [count_commands $handoff set_driving_cell]
+    if {$drivers == 0} {
+        fail "$mode: $entry sets no driving cell, so the port drivers of the specification are missing"
+    }
+    if {[count_commands $views set_driving_cell] != 0} {
+        fail "$mode: the copy for the timing models still sets a driving cell"
+    }
+
+    set file [open $handoff_dir/tpe_$mode.sdc w]
+    puts $file "# tpe constraints, mode $mode"
+    puts $file "# The project's sourced files are inlined, so it reads from any folder. Time in ps, capacitance in fF."
+    puts $file [join $handoff \n]
+    close $file
+    set file [open $work_dir/views_$mode.sdc w]
+    puts $file "# tpe constraints for the timing models, mode $mode, without port driving cells"
+    puts $file [join $views \n]
+    close $file
+
+    puts "PASS constraints: $mode to $handoff_dir/tpe_$mode.sdc, [llength $handoff] lines, $drivers driving cells, and a copy without them in $work_dir/views_$mode.sdc"
+}

@@ -1,0 +1,132 @@
+# Hand-off timing views
+
+# Read the job's settings. Each corner has a session of its own: with several corners loaded,
+# write_timing_model gave the fast view the slow corner's clock-to-output.
+set handoff_dir $::env(HANDOFF_DIR)
+set corner $::env(HANDOFF_CORNER)
+set estimate [expr {[info exists ::env(HANDOFF_ESTIMATE)] && $::env(HANDOFF_ESTIMATE) eq "1"}]
+file mkdir $handoff_dir
+set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+
+proc fail {message} {
+    global corner
+    puts "FAIL views ($corner): $message"
+    exit 1
+}
+
+# Read the corner's standard cells in every threshold flavour, in the releases that the flow
+# reads, and the macros' typical views
+set corner_tags {slow SS fast FF typical TT}
+if {![dict exists $corner_tags $corner]} {
+    fail "HANDOFF_CORNER must be slow, fast or typical"
+}
+set tag [dict get $corner_tags $corner]
+set platform $::env(FLOW_HOME)/platforms/asap7
+source $platform/liberty_suppressions.tcl
+set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
+dict for {family release} $releases {
+    foreach flavour {LVT RVT SLVT} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${flavour}_${tag}_nldm_$release
+    }
+}
+foreach macro {fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+puts "Views ($corner): $tag libraries read, macros at their typical view"
+
+# Read the database
+puts "Views ($corner): reading $::env(HANDOFF_DB)"
+read_db $::env(HANDOFF_DB)
+set block [ord::get_db_block]
+
+# Give the supply layers the extraction rules' resistance, which the platform leaves at zero
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Find signal nets with two pins or more and no wire: none once the block is routed
+set unrouted 0
+set signal_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} {
+        continue
+    }
+    incr signal_nets
+    if {[$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+
+# Extract the routed block with OpenRCX, or estimate the placed one only when told to. The ECO
+# names its own extraction rules in HANDOFF_RCX_RULES.
+set spef $handoff_dir/tpe_$corner.spef
+set rules [expr {[info exists ::env(HANDOFF_RCX_RULES)] && $::env(HANDOFF_RCX_RULES) ne "" ? $::env(HANDOFF_RCX_RULES) : "$platform/rcx_patterns.rules"}]
+if {$unrouted == 0} {
+    puts "Views ($corner): $signal_nets signal nets routed, extracting with $rules"
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    read_spef $spef
+    set parasitics "extracted, $spef"
+} elseif {$estimate} {
+    puts "Views ($corner): $unrouted of $signal_nets signal nets have no wire; estimating parasitics from placement, so the view is an estimate"
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+} else {
+    fail "$unrouted of $signal_nets signal nets have no wire: the database is not routed, and no parasitics are written"
+}
+
+# Read the functional constraints without port driving cells, from their own folder, counting
+# every warning. write_timing_model would count the clock port's driver into every arc.
+set sdc $::env(HANDOFF_SDC)
+set sdc_warnings {}
+rename sta::sta_warn sta::sta_warn_counted
+proc sta::sta_warn {id message} {
+    lappend ::sdc_warnings "$id $message"
+    sta::sta_warn_counted $id $message
+}
+set ::clock_tree_built 1
+set project_dir [pwd]
+cd [file dirname $sdc]
+read_sdc [file tail $sdc]
+cd $project_dir
+rename sta::sta_warn {}
+rename sta::sta_warn_counted sta::sta_warn
+if {[llength $sdc_warnings]} {
+    fail "$sdc read with [llength $sdc_warnings] warnings: [lrange $sdc_warnings 0 4]"
+}
+puts "Views ($corner): constraints $sdc read"
+
+# Check that no input has a driving cell and that both clocks propagate
+set written [file tempfile written_sdc]
+close $written
+write_sdc -no_timestamp $written_sdc
+set file [open $written_sdc]
+set drivers [regexp -all -line {^set_driving_cell\s} [read $file]]
+close $file
+file delete $written_sdc
+if {$drivers} {
+    fail "$drivers inputs still have a driving cell"
+}
+foreach clock {core_clk ring_clk} {
+    if {![[sta::find_clock $clock] is_propagated]} {
+        fail "$clock is not propagated"
+    }
+}
+
+# Report the corner's worst slack, derates and uncertainty included
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts [format "Views (%s): worst setup slack %.1f ps, worst hold slack %.1f ps, parasitics %s" $corner \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $parasitics]
+
+# Write the block's timing model
+set model $handoff_dir/tpe_$corner.lib
+write_timing_model -library_name tpe_$corner -cell_name tpe $model
+set file [open $model]
+set arcs [regexp -all {timing\(\)} [read $file]]
+close $file
+if {$arcs == 0} {
+    fail "$model has no timing arcs"
+}
+puts "PASS views ($corner): $model with $arcs timing arcs, parasitics $parasitics"
