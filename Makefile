@@ -23,6 +23,7 @@ help:
 	@echo "make scan-shift-rejects  the scan shift check on two broken copies of the database, which must fail"
 	@echo "make check-reserved-rejects  the floorplan check on a routed copy with a wire on a reserved track, which must fail"
 	@echo "make early         sign-off's early run on the placed design"
+	@echo "make handoff       the hand-off views of the final block in build/flow/handoff"
 	@echo "make ci            what .ci/run runs"
 	@echo "make signoff       the whole flow to GDS, sign-off and the project's own checks"
 
@@ -114,6 +115,30 @@ early: global-place
 # Everything that CI runs after the tools are installed
 .PHONY: ci
 ci: test xcheck xcheck-rejects check-flow check-floorplan check-floorplan-rejects early
+
+# Hand-off views of the final block for the top level: GDS, abstract, netlist, timing models and
+# parasitics by corner, constraints by mode and the register map. HANDOFF_DB names another
+# database, and HANDOFF_ESTIMATE=1 lets an unrouted one through with estimated parasitics.
+HANDOFF_DIR     ?= $(FLOW_WORK)/handoff
+HANDOFF_WORK    ?= $(FLOW_WORK)/handoff_work
+HANDOFF_CORNERS ?= slow fast typical
+HANDOFF_GDS     ?= $(FLOW_RESULTS)/6_final.gds
+handoff_env = HANDOFF_DB=$(or $(HANDOFF_DB),$(FLOW_RESULTS)/6_final.odb) HANDOFF_DIR=$(HANDOFF_DIR) \
+    HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_ESTIMATE=$(HANDOFF_ESTIMATE) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+
+.PHONY: handoff
+handoff: $(if $(HANDOFF_DB),,final)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	$(handoff_env) openroad -no_init -no_splash -exit scripts/handoff_sdc.tcl
+	$(handoff_env) openroad -no_init -no_splash -exit scripts/handoff_abstract.tcl
+	$(handoff_env) openroad -no_init -no_splash -exit scripts/handoff_netlist.tcl
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(handoff_env) HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_WORK)/views_func.sdc \
+	        openroad -no_init -no_splash -exit scripts/handoff_views.tcl || exit 1; \
+	done
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/tpe.gds
+	cp doc/interface.rst $(HANDOFF_DIR)/tpe_interface.rst
+	$(handoff_env) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" openroad -no_init -no_splash -exit scripts/handoff_check.tcl
 
 # Build the level to GDS, then run sign-off and the project's own checks. Each own check runs even
 # when another fails, and make fails at the end if any did.

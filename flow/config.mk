@@ -95,5 +95,9 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP
 # Global route: timing repair without the setup margin, which is judged after extraction
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 
+# Detailed route: the router's stock 64 passes. DETAILED_ROUTE_END_ITERATION=1 on make's command
+# line stops after the first pass, for a quick layout whose violations are measured, not fixed.
+export DETAILED_ROUTE_END_ITERATION ?= 64
+
 # Final report: the platform gives M8 and M9 no resistance
 export PRE_FINAL_REPORT_TCL = flow/final_report.tcl

@@ -27,7 +27,7 @@ flow_global_place_settings = GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PLACE_DENS
 flow_place_settings =
 flow_cts_settings = PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST
 flow_global_route_settings = PRE_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS
-flow_route_settings = DETAILED_ROUTE_ARGS
+flow_route_settings = DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION
 flow_final_settings = PRE_FINAL_REPORT_TCL
 flow_later_settings = $(flow_floorplan_settings) $(flow_global_place_settings) $(flow_place_settings) \
     $(flow_cts_settings) $(flow_global_route_settings) $(flow_route_settings) $(flow_final_settings)
@@ -41,7 +41,7 @@ flow_other_settings = grep -v -E $(call flow_pattern,$(flow_later_settings)) $(F
 
 # Settings given on the command line, and the effective values of the config's defaults that the
 # command line or the environment may override (the RTL files are hashed by content instead)
-flow_overridable = VERILOG_FILES INFLIGHT_ENTRIES TPE_CORE_WIDTH TPE_CORE_HEIGHT
+flow_overridable = VERILOG_FILES INFLIGHT_ENTRIES TPE_CORE_WIDTH TPE_CORE_HEIGHT DETAILED_ROUTE_END_ITERATION
 flow_overrides = $(foreach name,$(filter-out $(flow_overridable) NUM_CORES FLOW_WORK FLOW_HOME,$(.VARIABLES)),\
     $(if $(filter command line,$(origin $(name))),$(name)=$($(name))))
 flow_default = $(shell sed -n -E 's/^(export +)?$(1) *\?= *//p' $(FLOW_CONFIG))
@@ -123,7 +123,7 @@ $(eval $(call flow_stage,global-route,cts,flow/global_route.tcl,\
 
 # Detailed routing, antenna repair and fill cells
 $(eval $(call flow_stage,route,global-route,/dev/null,\
-    $(call flow_settings,$(flow_route_settings)),\
+    $(call flow_settings,$(flow_route_settings)); echo '$(call flow_effective,DETAILED_ROUTE_END_ITERATION)',\
     $(FLOW_RESULTS)/5_route.odb,$(flow_clean_route),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 
 # Fill, final report and GDS

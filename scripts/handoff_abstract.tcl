@@ -171,6 +171,7 @@ foreach shape $exact_m7 {
 if {$outside} {
     fail "$outside M7 shapes of the block lie outside the abstract's M7 obstructions"
 }
+file delete $exact
 set channel [microns [expr {2 * $keep}]]
 puts "PASS abstract: tpe.lef obstructs M7 in [llength $abstract_m7] strips and leaves [llength $reserved] reserved channels $channel um wide open"
 

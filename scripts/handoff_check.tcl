@@ -78,27 +78,33 @@ foreach term [$master getMTerms] {
 compare_pins tpe.lef $lef_pins
 verdict [expr {[lsort $supplies] eq {VDD VSS}}] "pins: tpe.lef has supply pins [lsort $supplies] (VDD VSS)"
 
-# Liberty models: the signal pins of each
+# Liberty models: the signal pins of each, and the supplies
 foreach corner $corners {
     read_liberty $handoff_dir/tpe_$corner.lib
     set cell [[sta::find_liberty tpe_$corner] find_liberty_cell tpe]
     set lib_pins {}
+    set supplies {}
     set ports [$cell liberty_port_iterator]
     while {[$ports has_next]} {
         set port [$ports next]
+        if {[$port is_pwr_gnd]} {
+            lappend supplies [get_name $port]
+            continue
+        }
         set members [expr {[$port is_bus] ? [$port member_iterator] : ""}]
         if {$members eq ""} {
-            dict set lib_pins [get_name $port] [$port direction]
+            dict set lib_pins [get_name $port] [get_property $port direction]
             continue
         }
         while {[$members has_next]} {
             set member [$members next]
-            dict set lib_pins [get_name $member] [$member direction]
+            dict set lib_pins [get_name $member] [get_property $member direction]
         }
         $members finish
     }
     $ports finish
     compare_pins tpe_$corner.lib $lib_pins
+    verdict [expr {[lsort $supplies] eq {VDD VSS}}] "pins: tpe_$corner.lib has supply pins [lsort $supplies] (VDD VSS)"
 }
 
 # Read each clocked output's delay from a model: the first table entry of each cell_rise and

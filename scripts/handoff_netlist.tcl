@@ -52,7 +52,7 @@ foreach {match direction range names} [regexp -all -inline -line {^\s*(input|out
     }
     incr ports [expr {$width * [llength [split $names ,]]}]
 }
-set instances [regexp -all -line {^\s+[A-Za-z]\w*\s+(\\\S+|\w+)\s*\(\.} $text]
+set instances [regexp -all -line {^\s+[A-Za-z]\w*\s+(\\\S+|\w+)\s*\((\.|\);)} $text]
 set signal_terms 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND}} {

@@ -68,6 +68,24 @@ if {$unrouted == 0} {
     write_spef $spef
     read_spef $spef
     set parasitics "extracted, $spef"
+
+    # Require every driver with a load to be annotated. Unloaded outputs and the supplies have no wire.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.} $annotation -> unannotated names partial]} {
+        fail "cannot read the parasitic annotation report: $annotation"
+    }
+    set loaded {}
+    foreach name $names {
+        set pin [get_pins -quiet $name]
+        set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+        if {[llength $net] && $net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+            lappend loaded $name
+        }
+    }
+    if {[llength $loaded] || $partial} {
+        fail "[llength $loaded] loaded drivers without parasitics ([lrange $loaded 0 4]) and $partial partly without"
+    }
+    puts "Views ($corner): every loaded driver annotated from $spef, [expr {$unannotated - [llength $loaded]}] unloaded or supply drivers without a wire"
 } elseif {$estimate} {
     puts "Views ($corner): $unrouted of $signal_nets signal nets have no wire; estimating parasitics from placement, so the view is an estimate"
     estimate_parasitics -placement
@@ -123,10 +141,32 @@ puts [format "Views (%s): worst setup slack %.1f ps, worst hold slack %.1f ps, p
 # Write the block's timing model
 set model $handoff_dir/tpe_$corner.lib
 write_timing_model -library_name tpe_$corner -cell_name tpe $model
+
+# Turn the supply ports, which the model lists as inputs, into supply pins at the corner's voltage,
+# as the abstract and the kit's cells have them
 set file [open $model]
-set arcs [regexp -all {timing\(\)} [read $file]]
+set text [read $file]
 close $file
+if {![regexp {\n\s*nom_voltage\s*:\s*([0-9.]+);\n} $text nominal voltage]} {
+    fail "$model gives no nominal voltage"
+}
+set maps "\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0);"
+set text [string map [list $nominal "$nominal$maps\n"] $text]
+foreach {supply type} {VDD primary_power VSS primary_ground} {
+    set pattern [string map [list SUPPLY $supply] {\n(\s*)pin\("SUPPLY"\) \{\s*direction : input;\s*capacitance : [0.]+;\s*\}}]
+    set supply_pin [string map [list SUPPLY $supply TYPE $type NL \n] {NL\1pg_pin("SUPPLY") {NL\1  voltage_name : SUPPLY;NL\1  pg_type : TYPE;NL\1}}]
+    set count [regsub $pattern $text $supply_pin text]
+    if {$count != 1} {
+        fail "$model lists $supply $count times as a plain input"
+    }
+}
+set file [open $model w]
+puts -nonewline $file $text
+close $file
+
+# Require timing arcs in the model
+set arcs [regexp -all {timing\(\)} $text]
 if {$arcs == 0} {
     fail "$model has no timing arcs"
 }
-puts "PASS views ($corner): $model with $arcs timing arcs, parasitics $parasitics"
+puts "PASS views ($corner): $model with $arcs timing arcs and supplies VDD at $voltage V and VSS, parasitics $parasitics"
