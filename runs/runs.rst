@@ -60,6 +60,16 @@ decap. Area is standard cells plus the six macros.
      - not run
      - about 13,590 after synthesis
      - 56,967 placed, 62,483 after the tree
+   * - `route16 <route16.rst>`_
+     - d139ac9, tree of scan16, hooks of 7b0f001
+     - global routing; detailed routing unfinished
+     - −265.5 before repair, −7.2 after (global routes)
+     - −9.4
+     - +10.0 (fast corner, global routes)
+     - 0
+     - 24,876 after the first pass
+     - about 13,590 after synthesis
+     - 63,085 after global routing
    * - CI flow run
      - d139ac9, INFLIGHT_ENTRIES 16
      - global placement
@@ -76,4 +86,5 @@ worst path runs from u_regs.ctrl_enable through the round-robin grant to
 u_ring_sched.g_ring[35].parse_q[2] (1,202 ps against 1,174 ps), before the
 flow's repair, which trial16 shows taking such paths to +14.3 ps.
 
-Overflow and DRC columns stay empty until a run reaches global routing.
+Overflow and DRC columns stay empty until a run reaches global routing. The
+DRC column of route16 is the router's own count.
