@@ -101,5 +101,131 @@ passes.
 
 Pin access found an access point for every one of the 229,054 standard-cell
 pins and all 894 macro pins, so the violations do not come from unreachable
-pins. Their kinds and places are read from the router's report of the second
-run.
+pins.
+
+The second run's two passes took 2 hours 16 minutes and left 6,623
+violations, which the router's report sorts as below. Nearly all are spacing
+and end-of-line rules on M2 and M3, where cell pins are reached, and 40% lie
+in the south strip below y = 40 um, between x = 20 and 100 um, under the bank
+columns and in the register strip. The router does not lack tracks there on
+average (M2 and M3 at 39% and 54% of their derated tracks), so the cells'
+pins are packed too densely for it to reach them cleanly.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 6623.
+   [INFO DRT-0267] cpu time = 09:47:49, elapsed time = 01:16:01, memory = 23720.03 (MB), peak = 27026.41 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - M2
+     - M3
+     - M4
+     - Other layers
+   * - End-of-line keep-out
+     - 2,157
+     - 511
+     - 409
+     - 63 on M5
+   * - Metal spacing
+     - 135
+     - 977
+     - 109
+     - 33 on M1, 29 on M5
+   * - Short
+     - 378
+     - 298
+     - 84
+     - 13 cut shorts
+   * - End-of-line spacing
+     - 454
+     - 164
+     - 91
+     -
+   * - Cut spacing
+     -
+     -
+     -
+     - 122 on V3, 87 on V4
+   * - Recheck
+     - 241
+     - 188
+     - 28
+     -
+
+The design was taken through fill and GDS as it stands (`make final`, 8
+minutes), so that the whole sign-off run measures every kind of miss.
+
+Layout
+======
+
+.. image:: route16_final.png
+   :width: 360
+
+The final layout after two passes of detailed routing (`make final`), drawn
+by scripts/layout_image.tcl. Region 1 and the register strip along the south
+edge are full, and the south-east corner of the core below the parser's
+logic holds only filler cells.
+
+Next
+====
+
+- Spread the south strip and region 1 before detailed routing: a lower
+  placement density or padding there, or global-route adjustments on M2 and
+  M3 above the platform's 0.25, judged by the router's count after its first
+  pass.
+- Shorten the grant's nets, which the global routes read at two to three
+  times their placed length.
+
+Sign-off
+========
+
+A whole sign-off run on the final database and GDS (`signoff run
+signoff/tpe.toml -D results=build/r1/results/asap7/tpe/base -j 14 --record`)
+took 24 minutes and judged both modes at SS, TT and FF. It passed lock,
+design, bench, coverage, mutants, gatesim (24 of 24 runs on the final
+netlist), equivalence, RTL, structure, crossings, size, placement, macros,
+grid, antenna (the kit has no rules), power, corners, parasitics, sdc,
+constrained, exceptions and goals, and wrote runs/signoff.csv. These missed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack
+     - setup −103.6 ps at SS in mode func (624 of 21,724 endpoints, worst
+       u_ring_sched.g_ring[19].grant_ready_q to g_ring[36].parse_q[0]);
+       +181.1 ps at TT, +242.3 ps at FF, +4.79 ns in shift; hold −1.5 ps at
+       FF on 2 scan inputs, +14.9 ps at SS
+   * - routing
+     - 5,940 violations in sign-off's router check
+   * - drc
+     - 169 markers in 8 rules that stock blocks do not break (M4.S.2 76,
+       M4.S.1 42, M4.AUX.3 26, V4.S 15, M5.S.2 4, V3.S.2 3, M5.AUX.3 2, V5.S
+       1), in 59 of the die's 294 windows; 28,082 markers in 16 rules that
+       stock blocks break too are not judged
+   * - lvs
+     - 358 shorts, among them VDD to VSS; the macros are black boxes
+   * - ir
+     - 5.73% on VDD and 7.27% on VSS (50.9 mV), worst at the waiter memory
+       on the north edge, with the supplies fed at 12 bump points a rail
+   * - clocks
+     - clock pin slew up to 151.6 ps against 60 ps at TT, 54 of 10,398 pins
+   * - electrical
+     - slew over 0.32 ns on 82 pins at SS (worst 0.4235 ns at a ring's
+       clock gate enable) and 2 pins at TT and FF
+
+Power on the workload run is 40.9 mW, of which 30.4 mW is the six macros'
+stated power, 5.3 mW the clock and 0.94 mW leakage. The macros' views are
+typical only, so power, IR drop and every path through a macro are estimates.
+
+The project's own checks on the final database: the floorplan check passes
+(reserved tracks: 6,026 M7 shapes, none within a spacing of a reserved
+track; 8 chains of 1,299 to 1,300 flops), the scan shift simulation passes on
+all 8 chains, the four-state reset run passes, the SLVT share is 14.2%, and
+the instance count misses (63,085, 26.2% over 50,000). `make
+check-reserved-rejects` on the routed database fails the floorplan check, as
+it must, on the two shapes of a wire laid on a reserved track.

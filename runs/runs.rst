@@ -62,14 +62,14 @@ decap. Area is standard cells plus the six macros.
      - 56,967 placed, 62,483 after the tree
    * - `route16 <route16.rst>`_
      - d139ac9, tree of scan16, hooks of 7b0f001
-     - global routing; detailed routing unfinished
-     - −265.5 before repair, −7.2 after (global routes)
-     - −9.4
-     - +10.0 (fast corner, global routes)
+     - GDS after two passes of detailed routing, whole sign-off run
+     - −103.6 at sign-off (−7.2 on the global routes)
+     - −13,400 at sign-off (624 endpoints)
+     - −1.5 (FF, sign-off)
      - 0
-     - 24,876 after the first pass
-     - about 13,590 after synthesis
-     - 63,085 after global routing
+     - 6,623 by the router, 169 in the deck
+     - 9,187 cells and 5,954 macros
+     - 63,085
    * - CI flow run
      - d139ac9, INFLIGHT_ENTRIES 16
      - global placement

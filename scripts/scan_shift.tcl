@@ -195,7 +195,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set polarity [expr {$inverted ? "inverting" : "non-inverting"}]
     if {$ending eq ""} {
-        verdict 1 "chain $chain: $port to scan_out\[$chain\], $length flops, $latches latches, $polarity"
+        verdict 1 "chain $chain: $port to scan_out\[$chain\], $length flops, $latches [expr {$latches == 1 ? "latch" : "latches"}], $polarity"
     } else {
         verdict 0 "chain $chain: $port $ending, after $length flops and $latches latches"
     }

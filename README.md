@@ -2,49 +2,50 @@
 
 Hyderabad-TPE is the address translation prefetch engine of a SmartNIC's host DMA. It follows 64 descriptor rings, fetches their descriptors ahead of the data mover into a shadow of four SRAM banks, parses each one, and sends the IOMMU's ATS agent one request for every page that no outstanding request already covers. It is one flat hard macro, `tpe`, on ASAP7 at 800 MHz at SS, with six SRAM macros, configured over the chip's register ring.
 
-<img src="runs/trial16_place.png" width="220" alt="Placed floorplan at INFLIGHT_ENTRIES 16: ring memory, bank columns W and E with the shadow channel, waiter memory, pins on the west, east and south edges">
+<img src="runs/route16_final.png" width="220" alt="Routed layout of run route16: ingress region and ring memory on the west, bank columns W and E with the shadow channel, parser and in-flight table with the waiter memory on the east, register strip along the south edge">
 
 The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst), and the review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Targets and results
 
-The design is **not signed off**. Its clock tree is built and it is routed globally with no overflow. Detailed routing is slow to converge: a first pass on 8 threads takes about an hour and leaves about 25,000 violations (run [route16](runs/route16.rst)), so no clean GDS exists yet.
+The design is **not signed off**. It has been taken to GDS once, after two passes of detailed routing that leave 6,623 router violations, and one whole `signoff run` has judged that layout in both modes at SS, TT and FF (run [route16](runs/route16.rst), 24 minutes on 14 cores). Every miss is listed in signoff/pending with its figure.
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Setup at SS, core_clk 1.25 ns | slack ≥ 0 after routing, 25 ps kept for the kit update | −7.2 ps on the global routes' parasitics, after repair without margin | [route16](runs/route16.rst) | d139ac9 with the hooks of 7b0f001 |
-| | | +26.2 ps after the tree on the placement's estimate | [scan16](runs/scan16.rst) | d139ac9 with the hooks of e928314 |
-| Hold at the fast corner | slack ≥ 0 | +10.0 ps on the global routes (342 more hold buffers); −31.7 ps after the tree | [route16](runs/route16.rst), [scan16](runs/scan16.rst) | as above |
-| Global routing overflow | none | none, 794 mm of wire | [route16](runs/route16.rst) | d139ac9 with the hooks of 7b0f001 |
-| Detailed routing violations | none | 24,876 after the first pass | [route16](runs/route16.rst) | as above |
+| Setup at SS, core_clk 1.25 ns | slack ≥ 0 after routing, 25 ps kept for the kit update | −103.6 ps at sign-off, 624 of 21,724 endpoints; +181.1 ps at TT, +4.79 ns in shift | [route16](runs/route16.rst) | d139ac9 with the hooks of 638beb7 |
+| Hold | slack ≥ 0 | −1.5 ps at FF on 2 scan inputs, +14.9 ps at SS | [route16](runs/route16.rst) | as above |
+| Global routing overflow | none | none, 794 mm of wire | [route16](runs/route16.rst) | as above |
+| Routing and DRC | no router violation; no DRC class beyond a stock block's | 5,940 in sign-off's router check; 169 deck markers in 8 such rules, in 59 of 294 windows | [route16](runs/route16.rst) | as above |
+| LVS | clean | 358 shorts, from the unfinished routing | [route16](runs/route16.rst) | as above |
+| Static IR drop | ≤ 3% per rail | 5.73% on VDD, 7.27% on VSS (estimate: typical-only macro views), fed at 12 bump points a rail | [route16](runs/route16.rst) | as above |
+| Power on the workload | | 40.9 mW, 30.4 mW of it the macros' stated power | [route16](runs/route16.rst) | as above |
+| Slew | kit limits; clock pins within 60 ps | 82 pins over 0.32 ns at SS; clock pins up to 151.6 ps at TT | [route16](runs/route16.rst) | as above |
 | Descriptors per 1,000 cycles | ≥ 1,000 | 1,000 | bench test=workload | 4f183d0 |
 | Requests per 1,000 cycles | ≥ 1,000 | 1,000 | bench test=workload | 4f183d0 |
 | Chained split descriptors per 1,000 cycles | ≥ 1,000 | 1,000 | bench test=split | 4f183d0 |
 | Grant to request | ≤ 10 cycles | 10 cycles from the beat's acceptance, bound 13 (3 to land, 10 from the grant) | bench test=latency | 4f183d0 |
-| Placed instances | about 50,000 | 63,085 after global routing, 56,967 placed | [route16](runs/route16.rst), [scan16](runs/scan16.rst) | d139ac9 with the hooks of 7b0f001 |
+| Placed instances | about 50,000 | 63,085 after routing, 56,967 placed | [route16](runs/route16.rst), [scan16](runs/scan16.rst) | d139ac9 with the hooks of 638beb7 |
 | INFLIGHT_ENTRIES | 16 to 32, nearest to 50,000 instances | 16 | [trial32](runs/trial32.rst), [trial16](runs/trial16.rst) | 4f183d0 |
 | Outline | ratio 1.5, 50% at the start | die 137.916 x 206.874 um (1.50), 50.1% | CI floorplan check | d139ac9 |
-| SLVT share | ≤ 35% of instances | 14.2% after global routing | [route16](runs/route16.rst) | d139ac9 with the hooks of 7b0f001 |
-| Scan | 8 chains within 10%, each shifting | 8 chains of 1,299 to 1,300 flops, one lockup latch; all 8 shift in simulation on the tree's netlist | CI floorplan check, `make scan-shift` on run scan16 | d139ac9, 7b0f001 |
+| SLVT share | ≤ 35% of instances | 14.2% after routing | [route16](runs/route16.rst) | d139ac9 with the hooks of 638beb7 |
+| Scan | 8 chains within 10%, each shifting | 8 chains of 1,299 to 1,300 flops, one lockup latch; all 8 shift in simulation on the final netlist | `make check-floorplan scan-shift` on route16's final database | d139ac9 with the hooks of 638beb7 |
 | Line and branch coverage | ≥ 90% | 99.7% and 99.0% | signoff --only coverage | e689f97 |
 | Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | signoff --only mutants | e689f97 |
-| Gate-level bench | every run on the synthesized and final netlists | 24 of 24 runs on the synthesized netlist and the globally routed one | signoff run on route16's global routes | d139ac9 netlist, 638beb7 bench |
-| Equivalence, crossings, structure | pass | pass on the globally routed netlist (7 of 7, 7 of 7, 7 of 7 items) | signoff run on route16's global routes | 638beb7 |
-| Static IR drop | ≤ 3% per rail | not measured: needs the routed design's parasitics | | |
-| DRC, LVS | no class of error beyond a stock block's | not run: no GDS | | |
-
-A sign-off run on the global routes (`-D stage=5_1_grt`, every check, 11 minutes on 6 cores) passed lock, design, bench, coverage, mutants, gatesim, goals, equivalence, RTL, structure, crossings, size, placement and macros, and found 1,216 supply pins of cells added by repair after the grid without a supply net; the final stage's `global_connect` ties them. Timing, power, IR drop, routing, DRC and LVS need the detailed routes.
+| Gate-level bench | every run on the synthesized and final netlists | 24 of 24 runs | [route16](runs/route16.rst) sign-off run | d139ac9 netlist, 638beb7 bench |
+| Equivalence, crossings, structure | pass | pass on the final netlist | [route16](runs/route16.rst) sign-off run | 638beb7 |
 
 ## What is closed and what is open
 
-Closed: the full RTL at INFLIGHT_ENTRIES 16, the reference model and the twelve-run bench (every run passes on the RTL and on the synthesized and routed netlists, coverage and mutants above their bars), equivalence of the netlists, the crossings, the specification with every review finding R1 to R14 covered by a run, constraints for modes func and shift, the flow through global routing on the planned floorplan with scan chains, and the project's own checks: the four-state reset run (`make xcheck`), the floorplan and scan targets with the reserved M7 tracks (`make check-floorplan`), the scan shift simulation (`make scan-shift`), and the SLVT share and instance count (`make check-cells`), each seen to fail on a bad input by its `-rejects` target. The reserved tracks have been checked on placed databases only; `make check-reserved-rejects`, which needs routed wires, has not run yet. The SDC sets no limit on clock-path slew, so the clock-pin slew script that such a limit would need is not written; the kit's Liberty limits are judged by sign-off.
+Closed: the full RTL at INFLIGHT_ENTRIES 16, the reference model and the twelve-run bench (every run passes on the RTL and on the synthesized and routed netlists, coverage and mutants above their bars), equivalence of the final netlist, the crossings, the specification with every review finding R1 to R14 covered by a run, constraints for modes func and shift, the flow on the planned floorplan with scan chains, the whole flow to GDS, and the project's own checks: the four-state reset run (`make xcheck`), the floorplan and scan targets with the reserved M7 tracks (`make check-floorplan`), the scan shift simulation (`make scan-shift`), and the SLVT share and instance count (`make check-cells`), each seen to fail on a bad input by its `-rejects` target. The reserved tracks and the scan shift pass on the final routed database of run route16. The SDC sets no limit on clock-path slew, so the clock-pin slew script that such a limit would need is not written; the kit's Liberty limits are judged by sign-off.
 
-Open:
-- Detailed routing. The router's first pass takes an hour on 8 threads and leaves about 25,000 violations, and its second pass is no faster ([route16](runs/route16.rst)). The cause is not yet found.
-- Setup on the global routes. The round-robin grant to the 64 rings' parse pointers reads −265.5 ps before repair, because nets in the crowded ingress region are routed at two to three times their placed length; repair brings it to −7.2 ps without the 25 ps margin.
-- The whole sign-off run on a routed GDS in both modes, with timing, power, static IR drop, DRC and LVS, and the hand-off views from it (`make handoff` has run only on the unrouted tree).
+Open, each with its figure in signoff/pending:
+- Detailed routing. Two passes take 2 hours 16 minutes on 8 threads and leave 6,623 violations, mostly end-of-line and spacing rules on M2 and M3, 40% of them in the south strip. The cells' pins there are packed too densely ([route16](runs/route16.rst)). The shorts that LVS finds and most DRC markers come from this.
+- Setup at SS, −103.6 ps, on the round-robin grant to the 64 rings' parse pointers in the ring scheduler, whose nets are routed at two to three times their placed length around the crowded ingress region.
+- Hold, −1.5 ps at FF on 2 scan inputs; slew on 82 pins at SS and clock-pin slew up to 151.6 ps at TT.
+- Static IR drop, 7.27% on VSS at the waiter memory with the supplies fed at bump points; the grid needs more metal near the north edge.
+- The instance count: 63,085 after routing at INFLIGHT_ENTRIES 16, the smallest legal setting, 26% over 50,000 (`make check-cells`).
+- `make handoff` has run only on the unrouted tree.
 - One mutant survives, `u_cdc.release_wait` stuck at 0, which no legal sequence at the ports shows (doc/plan.rst, section Verification).
-- The instance count: 63,085 after global routing at INFLIGHT_ENTRIES 16, the smallest legal setting, 26% over 50,000 (`make check-cells`).
 
 ## Using it
 
