@@ -229,3 +229,9 @@ all 8 chains, the four-state reset run passes, the SLVT share is 14.2%, and
 the instance count misses (63,085, 26.2% over 50,000). `make
 check-reserved-rejects` on the routed database fails the floorplan check, as
 it must, on the two shapes of a wire laid on a reserved track.
+
+`make handoff` on the final database (`HANDOFF_DB` and `HANDOFF_GDS` set to
+route16's, 4 threads) took 16 minutes and passed its checks: 546 signal pins
+alike in the abstract, the netlist (63,085 instances) and the three timing
+models, 875 arcs in each, and the abstract's M7 open on all 719 reserved
+tracks. The views carry the layout's open misses.

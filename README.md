@@ -36,7 +36,7 @@ The design is **not signed off**. It has been taken to GDS once, after two passe
 
 ## What is closed and what is open
 
-Closed: the full RTL at INFLIGHT_ENTRIES 16, the reference model and the twelve-run bench (every run passes on the RTL and on the synthesized and routed netlists, coverage and mutants above their bars), equivalence of the final netlist, the crossings, the specification with every review finding R1 to R14 covered by a run, constraints for modes func and shift, the flow on the planned floorplan with scan chains, the whole flow to GDS, and the project's own checks: the four-state reset run (`make xcheck`), the floorplan and scan targets with the reserved M7 tracks (`make check-floorplan`), the scan shift simulation (`make scan-shift`), and the SLVT share and instance count (`make check-cells`), each seen to fail on a bad input by its `-rejects` target. The reserved tracks and the scan shift pass on the final routed database of run route16. The SDC sets no limit on clock-path slew, so the clock-pin slew script that such a limit would need is not written; the kit's Liberty limits are judged by sign-off.
+Closed: the full RTL at INFLIGHT_ENTRIES 16, the reference model and the twelve-run bench (every run passes on the RTL and on the synthesized and routed netlists, coverage and mutants above their bars), equivalence of the final netlist, the crossings, the specification with every review finding R1 to R14 covered by a run, constraints for modes func and shift, the flow on the planned floorplan with scan chains, the whole flow to GDS, the hand-off views (`make handoff` on route16's final database: GDS, abstract with the reserved M7 tracks open, netlist, constraints by mode, register map, and Liberty and SPEF for the slow, fast and typical corners, 16 minutes, all its checks pass), and the project's own checks: the four-state reset run (`make xcheck`), the floorplan and scan targets with the reserved M7 tracks (`make check-floorplan`), the scan shift simulation (`make scan-shift`), and the SLVT share and instance count (`make check-cells`), each seen to fail on a bad input by its `-rejects` target. The reserved tracks and the scan shift pass on the final routed database of run route16. The SDC sets no limit on clock-path slew, so the clock-pin slew script that such a limit would need is not written; the kit's Liberty limits are judged by sign-off.
 
 Open, each with its figure in signoff/pending:
 - Detailed routing. Two passes take 2 hours 16 minutes on 8 threads and leave 6,623 violations, mostly end-of-line and spacing rules on M2 and M3, 40% of them in the south strip. The cells' pins there are packed too densely ([route16](runs/route16.rst)). The shorts that LVS finds and most DRC markers come from this.
@@ -44,7 +44,6 @@ Open, each with its figure in signoff/pending:
 - Hold, −1.5 ps at FF on 2 scan inputs; slew on 82 pins at SS and clock-pin slew up to 151.6 ps at TT.
 - Static IR drop, 7.27% on VSS at the waiter memory with the supplies fed at bump points; the grid needs more metal near the north edge.
 - The instance count: 63,085 after routing at INFLIGHT_ENTRIES 16, the smallest legal setting, 26% over 50,000 (`make check-cells`).
-- `make handoff` has run only on the unrouted tree.
 - One mutant survives, `u_cdc.release_wait` stuck at 0, which no legal sequence at the ports shows (doc/plan.rst, section Verification).
 
 ## Using it
