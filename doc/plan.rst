@@ -49,7 +49,7 @@ Units and data flow
      - tpe_shadow
      - Takes descriptor beats into two write queues, one per bank pair,
        drops beats of disabled rings when they land, reads the granted
-       descriptor and holds it in a two-entry skid buffer
+       descriptor and holds it in a five-entry descriptor buffer
      - Four bank macros
    * - Parser
      - tpe_parser
@@ -97,31 +97,44 @@ its request on the port.
      - Work
    * - 0
      - Grant
-     - Round-robin over 64 grant-ready bits. The slot, bank and row are
-       chosen and the parse index advances.
+     - Round-robin over 64 grant-ready bits into a one-hot grant register
    * - 1
+     - Update
+     - The granted ring's parse index is read for the grant register, and
+       the ring clears its slot valid bit, advances its parse index and
+       lowers its ahead count at the end of the cycle.
+   * - 2
      - Bank read
      - Bank address and chip enable are driven from the grant register, and
        the bank captures them at the end of the cycle.
-   * - 2
+   * - 3
      - Bank data
      - Bank output (218 ps, or 240 ps with the 10% derate) through the 4:1
-       bank multiplexer into one entry of the four-entry descriptor buffer,
+       bank multiplexer into one entry of the five-entry descriptor buffer,
        about 400 ps in all
-   * - 3
+   * - 4
      - Parse
      - Field extraction, malformed checks, page split and key B
-   * - 4
+   * - 5
      - Match
      - Both 64-bit keys against every entry and the pending allocation, then
        hit and free-entry select, about 740 ps with uncertainty
-   * - 5
+   * - 6
      - Request
      - atq_valid is driven from the request buffer's head register
 
-The request is therefore on the port five cycles after the grant, against the
+The request is therefore on the port six cycles after the grant, against the
 bound of 10 given in the interface specification, section Throughput and
 latency. That leaves room for stages added to fix timing.
+
+The update stage exists because the arbiter's result cannot reach the state
+of all 64 rings, which spreads over the ingress region, in the grant cycle.
+A ring can still be granted in consecutive cycles. Each ring keeps two
+registered ready bits, one for its next slot and one for the slot after it,
+and the grant register selects the second while the ring's own update is
+pending. Other readers of the parse index and ahead count (the fetch's scan
+and snapshot, and RING_STATUS) see a grant one cycle later, which makes a
+fetch at most one descriptor smaller for that cycle.
 
 The match is fixed at one cycle. The allocation chosen in cycle t is written
 into the table at the end of cycle t + 1, so the keys matched in cycle t + 1
@@ -137,12 +150,14 @@ sit in flops beside its key, and the macro is written once, at allocation,
 with the allocating descriptor. A completion reads it for the fault log.
 
 Every hold upstream of the match is applied from a register. The bank
-multiplexer writes straight into a four-entry descriptor buffer, which takes
+multiplexer writes straight into a five-entry descriptor buffer, which takes
 the place of the plan's read register and two-entry skid buffer. Its credit
-loop (credit register, grant register, bank read, buffer write) is four
-edges long, so four entries are needed for one descriptor per cycle; three
-gave 750 descriptors per 1,000 cycles in the shadow's own bench. The grant
-stops when the buffer has no credit. A stall found in the match cycle (no
+loop (credit register, one-hot grant register, grant register, bank read,
+buffer write) is five edges long, so five entries are needed for one
+descriptor per cycle. Four gave 800 descriptors per 1,000 cycles in the
+workload run. The credit counts the grant pending in the update stage, which
+the scheduler reports to the shadow. The grant stops when the buffer has no
+credit. A stall found in the match cycle (no
 free entry, a full request buffer, or the second key of a double miss) holds
 only the key register, and the descriptors behind it wait in the buffer, so
 no bank output is lost. The parser's pop moves only the buffer's read

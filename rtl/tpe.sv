@@ -51,6 +51,7 @@ module tpe #(
     logic        grant_valid;
     logic [5:0]  grant_ring;
     logic [11:0] grant_index;
+    logic        grant_pending;
     logic        grant_credit;
     logic [1:0]  land_valid;
     logic [11:0] land_ring;
@@ -173,6 +174,7 @@ module tpe #(
         .grant_valid           (grant_valid),
         .grant_ring            (grant_ring),
         .grant_index           (grant_index),
+        .grant_pending         (grant_pending),
         .grant_credit          (grant_credit),
         .land_valid            (land_valid),
         .land_ring             (land_ring),
@@ -264,6 +266,7 @@ module tpe #(
         .grant_valid           (grant_valid),
         .grant_ring            (grant_ring),
         .grant_index           (grant_index),
+        .grant_pending         (grant_pending),
         .grant_credit          (grant_credit),
         .desc_valid            (desc_valid),
         .desc_data             (desc_data),

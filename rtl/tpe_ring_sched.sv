@@ -14,6 +14,7 @@ module tpe_ring_sched (
     output logic              grant_valid,
     output logic [5:0]        grant_ring,
     output logic [11:0]       grant_index,
+    output logic              grant_pending,
     input  logic              grant_credit,
     input  logic [1:0]        land_valid,
     input  logic [11:0]       land_ring,
@@ -305,9 +306,26 @@ module tpe_ring_sched (
         end
     end
 
-    // Read the winner's parse index, which grant_valid qualifies
+    // Register the one-hot grant. Each ring applies its grant in the next cycle,
+    // because the arbiter cannot reach the parse state of 64 rings in one.
+    logic [63:0]        grant_select_q;
+    logic               grant_pending_q;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            grant_select_q <= '0;
+            grant_pending_q <= 1'b0;
+        end else begin
+            grant_select_q <= grant_select;
+            grant_pending_q <= grant_fire;
+        end
+    end
+
+    assign grant_pending = grant_pending_q;
+
+    // Read the granted ring's parse index, which its update has not moved yet
     for (genvar bit_index = 0; bit_index < 12; bit_index++) begin : g_grant_index
-        assign grant_index_next[bit_index] = |(parse_columns[bit_index] & grant_winner);
+        assign grant_index_next[bit_index] = |(parse_columns[bit_index] & grant_select_q);
     end
 
     // Register the grant for the shadow
@@ -319,12 +337,12 @@ module tpe_ring_sched (
         if (!rst_n) begin
             grant_valid_q <= 1'b0;
         end else begin
-            grant_valid_q <= grant_fire;
+            grant_valid_q <= grant_pending_q;
         end
     end
 
     always_ff @(posedge clk) begin
-        grant_ring_q <= encode_ring(grant_winner);
+        grant_ring_q <= encode_ring(grant_select_q);
         grant_index_q <= grant_index_next;
     end
 
@@ -549,6 +567,7 @@ module tpe_ring_sched (
         logic           init_q;
         logic           started_q;
         logic           grant_ready_q;
+        logic           grant_ready_again_q;
         logic           fetch_ready_q;
 
         logic           config_hit;
@@ -580,7 +599,7 @@ module tpe_ring_sched (
         assign config_enable = config_hit & access_wdata_q[31] & !enable_q;
         assign config_store = config_hit & !enable_q;
         assign activate = pending_q & outstanding_zero_q & !config_hit;
-        assign granted = grant_select[ring];
+        assign granted = grant_select_q[ring];
         assign picked = pick_valid & pick_select[ring];
         assign doorbell_write = doorbell_accept & (doorbell_ring_q == 6'(ring));
         assign fetch_done_hit = fetch_done_valid & (fetch_done_ring == 6'(ring));
@@ -653,14 +672,20 @@ module tpe_ring_sched (
             end
         end
 
-        // Precompute grant readiness for the next cycle
+        // Precompute grant readiness for the next cycle, without and with a grant
+        // of this ring pending there
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 grant_ready_q <= 1'b0;
+                grant_ready_again_q <= 1'b0;
             end else begin
                 grant_ready_q <= enable_q & !config_disable & (granted ? window_filled[1] : window_filled[0]);
+                grant_ready_again_q <= enable_q & !config_disable & (granted ? window_filled[2] : window_filled[1]);
             end
         end
+
+        // Skip the slot of a pending grant
+        assign grant_ready_all[ring] = granted ? grant_ready_again_q : grant_ready_q;
 
         // Show tail and parse index only after the first enable since reset, because
         // they have no reset of their own
@@ -765,7 +790,6 @@ module tpe_ring_sched (
         assign init_all[ring] = init_q;
         assign started_all[ring] = started_q;
         assign busy_all[ring] = busy_q;
-        assign grant_ready_all[ring] = grant_ready_q;
 
         for (genvar bit_index = 0; bit_index < 12; bit_index++) begin : g_wide
             assign start_columns[bit_index][ring] = start_q[bit_index];

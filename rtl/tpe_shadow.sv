@@ -28,6 +28,7 @@ module tpe_shadow (
     input  logic         grant_valid,
     input  logic [5:0]   grant_ring,
     input  logic [11:0]  grant_index,
+    input  logic         grant_pending,
     output logic         grant_credit,
 
     // Descriptors to the parser
@@ -38,7 +39,7 @@ module tpe_shadow (
     input  logic         desc_pop
 );
 
-    localparam int BUFFER_DEPTH = 4;
+    localparam int BUFFER_DEPTH = 5;
 
     typedef struct packed {
         logic [255:0] data;
@@ -400,14 +401,16 @@ module tpe_shadow (
     assign desc_valid = buffer_nonempty;
 
     // Give credit only if a grant made in the next cycle finds a free entry
-    // without any pop. The grant enters the buffer three edges after the credit
+    // without any pop. The grant enters the buffer four edges after the credit
     // is registered, so the count includes the read in the bank data cycle, the
-    // grant in the bank read cycle and a grant that this cycle's credit allows.
+    // grant in the bank read cycle, the grant pending in the scheduler and a
+    // grant that this cycle's credit allows. One descriptor per cycle therefore
+    // needs five entries.
     logic       grant_credit_q;
     logic [2:0] committed;
     logic       grant_credit_next;
 
-    assign committed = buffer_count_filled + 3'(grant_valid) + 3'(grant_credit_q);
+    assign committed = buffer_count_filled + 3'(grant_valid) + 3'(grant_pending) + 3'(grant_credit_q);
     assign grant_credit_next = (committed < 3'(BUFFER_DEPTH)) | (buffer_pop & (committed == 3'(BUFFER_DEPTH)));
 
     always_ff @(posedge clk) begin
