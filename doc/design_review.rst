@@ -120,3 +120,29 @@ Each row gives a failing case that was found, its severity, the fix that the spe
      - Beats are counted until landed or dropped, the drop is decided at
        landing, and an enable waits for zero and clears the slot valid bits.
      - test=enable
+   * - R15
+     - With the grant's update a cycle late, a ring's ready bits loaded from
+       its flops instead of its next state let a ring granted slot P in
+       cycle 0 be granted again in cycle 2 for slot P + 1, which never
+       landed.
+     - medium
+     - Both ready bits are loaded from the ring's state after that cycle's
+       update and landed beats, and the one-hot grant register selects
+       between them.
+     - test=latency (grant spacing of 1, 2 and 3 cycles with one or two
+       slots valid)
+   * - R16
+     - A disable in the cycle of a grant lets the late update lower the
+       ring's ahead count below zero, and the ring, enabled again, is never
+       fetched.
+     - medium
+     - Activation sets the ahead count to zero, ahead of any update.
+     - test=enable (disable at offsets from one cycle before to two cycles
+       after a grant, then enable and fetch)
+   * - R17
+     - The scan table and the chain lengths still gave the flop counts from
+       before the update stage and the fifth buffer entry.
+     - low
+     - The table counts the one-hot grant register, the second ready bit
+       and five buffer entries.
+     - the scan report of run grant16

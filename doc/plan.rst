@@ -130,8 +130,9 @@ latency. That leaves room for stages added to fix timing.
 The update stage exists because the arbiter's result cannot reach the state
 of all 64 rings, which spreads over the ingress region, in the grant cycle.
 A ring can still be granted in consecutive cycles. Each ring keeps two
-registered ready bits, one for its next slot and one for the slot after it,
-and the grant register selects the second while the ring's own update is
+ready bits, one for its next slot and one for the slot after it, loaded from
+its state as it stands after that cycle's update and landed beats. The
+one-hot grant register selects the second while the ring's own update is
 pending. Other readers of the parse index and ahead count (the fetch's scan
 and snapshot, and RING_STATUS) see a grant one cycle later, which makes a
 fetch at most one descriptor smaller for that cycle.
@@ -150,15 +151,14 @@ sit in flops beside its key, and the macro is written once, at allocation,
 with the allocating descriptor. A completion reads it for the fault log.
 
 Every hold upstream of the match is applied from a register. The bank
-multiplexer writes straight into a five-entry descriptor buffer, which takes
-the place of the plan's read register and two-entry skid buffer. Its credit
+multiplexer writes straight into a five-entry descriptor buffer. Its credit
 loop (credit register, one-hot grant register, grant register, bank read,
 buffer write) is five edges long, so five entries are needed for one
 descriptor per cycle. Four gave 800 descriptors per 1,000 cycles in the
 workload run. The credit counts the grant pending in the update stage, which
 the scheduler reports to the shadow. The grant stops when the buffer has no
-credit. A stall found in the match cycle (no
-free entry, a full request buffer, or the second key of a double miss) holds
+credit. A stall found in the match cycle (no free entry, a full request
+buffer, or the second key of a double miss) holds
 only the key register, and the descriptors behind it wait in the buffer, so
 no bank output is lost. The parser's pop moves only the buffer's read
 pointer, count and credit, because it arrives late in the match cycle.
@@ -452,14 +452,16 @@ other. The flop count is estimated from the state that the units hold.
 
    * - Group
      - Flops
-   * - Ring state, 64 x 73 bits
-     - 4,672
+   * - Ring state, 64 x 74 bits
+     - 4,736
+   * - One-hot grant register and its valid bit
+     - 65
    * - In-flight entries, 32 x 91 bits (key, valid, last waiter, merge count)
      - 2,912
    * - Beat input register and pair queues, 5 x 275 bits
      - 1,375
-   * - Shadow descriptor buffer, 4 x 146 bits
-     - 584
+   * - Shadow descriptor buffer, 5 x 146 bits
+     - 730
    * - Parser, key register and request buffer
      - about 500
    * - Fetch pipeline and fetch request buffer
@@ -469,9 +471,9 @@ other. The flop count is estimated from the state that the units hold.
    * - Ring node and crossing
      - about 350
    * - Total
-     - about 11,100
+     - about 11,400
 
-That gives about 1,390 flops per chain at 32 entries. At 16 entries the
+That gives about 1,420 flops per chain at 32 entries. At 16 entries the
 synthesized design has 10,393 scan flops, stitched into chains of 1,299 and
 1,300 flops.
 The ring_clk flops sit at the head of one chain. Where that chain passes to

@@ -137,6 +137,7 @@ module tpe_tb;
   int dma_latency_max = 200;
   int ring_latency [64];
   bit ring_hold [64];
+  int ring_release [64];
   bit dma_shuffle = 1'b0;
   longint fetch_count = 0;
   longint beat_count = 0;
@@ -154,6 +155,8 @@ module tpe_tb;
   longint request_count = 0;
   longint completion_count = 0;
   tpe_request_record last_request = null;
+  tpe_request_record request_log [$];
+  bit request_logging = 1'b0;
   longint round_trip_low = NEVER;
   longint round_trip_high = 0;
 
@@ -193,6 +196,7 @@ module tpe_tb;
       chain_position[ring] = 0;
       ring_latency[ring] = -1;
       ring_hold[ring] = 1'b0;
+      ring_release[ring] = 0;
     end
     for (int slot = 0; slot < 32; slot++) begin
       history_frame[slot] = null;
@@ -423,14 +427,17 @@ module tpe_tb;
     end
   endfunction
 
-  // Pick the beat to offer: the oldest due one, or any due one when shuffling
+  // Pick the beat to offer: the oldest due one, or any due one when shuffling; a held ring
+  // lets through only the beats released to it
   function automatic void dma_select();
     int chosen;
     int candidates;
+    int ring;
     chosen = -1;
     candidates = 0;
     foreach (dma_pending[position]) begin
-      if (dma_pending[position].due <= core_cycle + 1 && !ring_hold[dma_pending[position].ring]) begin
+      ring = dma_pending[position].ring;
+      if (dma_pending[position].due <= core_cycle + 1 && (!ring_hold[ring] || ring_release[ring] > 0)) begin
         candidates++;
         if (chosen < 0 || (dma_shuffle && random.below(candidates) == 0)) begin
           chosen = position;
@@ -440,6 +447,9 @@ module tpe_tb;
     if (chosen >= 0) begin
       dma_offered = dma_pending[chosen];
       dma_pending.delete(chosen);
+      if (ring_hold[dma_offered.ring]) begin
+        ring_release[dma_offered.ring]--;
+      end
     end
   endfunction
 
@@ -465,6 +475,9 @@ module tpe_tb;
     request_count++;
     request = model.request_accepted(data);
     last_request = request;
+    if (request_logging) begin
+      request_log.push_back(request);
+    end
     if (first_request_cycle < 0) begin
       first_request_cycle = model.cycle;
     end
@@ -1255,12 +1268,20 @@ module tpe_tb;
       "split": test_split();
       "random": test_random();
       "errors": test_errors();
-      "enable": test_enable();
+      "enable": begin
+        test_enable();
+        test_grant_disable();
+      end
       "registers": test_registers();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_min": test_reset_min();
-      "latency": test_latency();
+      "latency": begin
+        test_latency();
+        test_grant_spacing();
+      end
+      "grant_spacing": test_grant_spacing();
+      "grant_disable": test_grant_disable();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1393,3 +1393,374 @@
     end
     return found;
   endfunction
+
+  // Grant spacing of one ring with one or two of its slots valid
+
+  // The grant is internal, so a ring's grant spacing is read from its request spacing. With
+  // atq_ready held high, entries free and no buffer crossing a page, every descriptor reaches
+  // atq a fixed number of cycles after its grant. Background rings make the round-robin
+  // spacing, and the target ring's beats are released one at a time so that it never has more
+  // than two descriptors landed and not yet requested.
+  task automatic test_grant_spacing();
+    int target;
+    int background [4];
+    int spacing [4][5];
+    int total [5];
+    int release_delay;
+    int landed;
+    int expected;
+    longint previous;
+    tpe_epoch epoch;
+    target = 40;
+    background = '{0, 1, 2, 4};
+    foreach (total[bin]) begin
+      total[bin] = 0;
+    end
+    round_trip_min = 8;
+    round_trip_max = 12;
+    dma_latency_min = 4;
+    dma_latency_max = 12;
+    dma_shuffle = 1'b0;
+    atq_ready_percent = 100;
+    dfq_ready_percent = 100;
+    dsc_gap_percent = 0;
+    ring_latency[target] = 1;
+    ring_hold[target] = 1'b1;
+    ring_release[target] = 0;
+    rings_enable_fresh(target, 5, 6, 1'b0);
+    ctrl_write(1'b1);
+    clear_counters();
+    host_batch_min = 2;
+    host_batch_max = 8;
+    host_gap_percent = 0;
+    host_auto = 1'b1;
+    request_log.delete();
+    request_logging = 1'b1;
+    epoch = model.rings[target].current;
+    landed = 0;
+    expected = 0;
+    previous = -1;
+    release_delay = 0;
+
+    foreach (background[phase]) begin
+      int goal;
+      int waited;
+      for (int bin = 0; bin < 5; bin++) begin
+        spacing[phase][bin] = 0;
+      end
+      for (int ring = target + 1; ring < target + 5; ring++) begin
+        host_budget[ring] = ring <= target + background[phase] ? 100000 : 0;
+      end
+      goal = epoch.descriptors.size() + 80;
+      waited = 0;
+      while (expected < goal && waited < 8000 && model.errors == 0) begin
+        int halves;
+        bit offered;
+        @(posedge core_clk);
+        #(core_period / 8.0);
+        waited++;
+
+        // Post one to three descriptors while few are waiting
+        if (epoch.descriptors.size() < goal && epoch.posted == epoch.descriptors.size()
+            && epoch.descriptors.size() - epoch.revealed < 6) begin
+          logic [127:0] list [$];
+          int amount;
+          amount = random.range(1, 3);
+          amount = amount < goal - epoch.descriptors.size() ? amount : goal - epoch.descriptors.size();
+          for (int count = 0; count < amount; count++) begin
+            list.push_back(unique_descriptor());
+          end
+          void'(post_list(target, list));
+        end
+
+        // Follow the target ring's requests: each names its next descriptor, once
+        while (request_log.size() > 0) begin
+          tpe_request_record request;
+          request = request_log.pop_front();
+          if (request.ring == target) begin
+            if (request.second || expected >= epoch.descriptors.size()) begin
+              fail($sformatf("ring %0d request for index %0d beyond its posted descriptors",
+                             target, request.index));
+            end else if (request.source != epoch.descriptors[expected]) begin
+              fail($sformatf("ring %0d request for index %0d, expected the descriptor at index %0d",
+                             target, request.index, epoch.index_of(expected)));
+            end
+            if (previous >= 0) begin
+              spacing[phase][request.request_cycle - previous < 4 ? request.request_cycle - previous : 4]++;
+            end
+            previous = request.request_cycle;
+            expected++;
+          end
+        end
+
+        // Release the next beat once at most two descriptors would wait
+        while (landed < epoch.descriptors.size() && epoch.descriptors[landed].beat_cycle >= 0) begin
+          landed++;
+        end
+        halves = 0;
+        foreach (dma_pending[position]) begin
+          if (halves == 0 && dma_pending[position].ring == target) begin
+            halves = dma_pending[position].halves;
+          end
+        end
+        offered = dma_offered != null;
+        if (offered) begin
+          offered = dma_offered.ring == target;
+        end
+        if (halves > 0 && ring_release[target] == 0 && !offered && landed + halves - expected <= 2) begin
+          if (release_delay == 0) begin
+            ring_release[target] = 1;
+            release_delay = int'(random.below(4));
+          end else begin
+            release_delay--;
+          end
+        end
+      end
+      if (expected < goal) begin
+        fail($sformatf("ring %0d: %0d of %0d descriptors requested after %0d cycles", target,
+                       expected, goal, waited));
+      end
+      foreach (total[bin]) begin
+        total[bin] += spacing[phase][bin];
+      end
+      progress($sformatf("%0d background rings: ring %0d request spacing 1: %0d, 2: %0d, 3: %0d, 4 or more: %0d",
+                         background[phase], target, spacing[phase][1], spacing[phase][2],
+                         spacing[phase][3], spacing[phase][4]));
+    end
+    request_logging = 1'b0;
+    request_log.delete();
+    ring_hold[target] = 1'b0;
+    progress($sformatf("ring %0d request spacing over all phases 1: %0d, 2: %0d, 3: %0d, 4 or more: %0d",
+                       target, total[1], total[2], total[3], total[4]));
+    for (int bin = 1; bin <= 3; bin++) begin
+      if (total[bin] < 8) begin
+        fail($sformatf("ring %0d was granted %0d cycles apart only %0d times, fewer than 8", target,
+                       bin, total[bin]));
+      end
+    end
+    finish_traffic(6000);
+    check_counters("after the grant spacing run");
+  endtask
+
+  // Disable a ring around one of its grants, then enable it again
+
+  // Post 16 descriptors on a freshly enabled ring: its first fetch must ask for all 16,
+  // which shows that its ahead count restarted at 0
+  task automatic refill_after_enable(int ring);
+    logic [127:0] list [$];
+    tpe_epoch epoch;
+    int waited;
+    epoch = model.rings[ring].current;
+    for (int count = 0; count < 16; count++) begin
+      list.push_back(unique_descriptor());
+    end
+    void'(post_list(ring, list));
+    waited = 0;
+    while (epoch.fetches == 0 && waited < 300 && model.errors == 0) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (epoch.fetches == 0) begin
+      fail($sformatf("ring %0d made no fetch within %0d cycles of 16 posted descriptors", ring,
+                     waited));
+    end else if (epoch.fetched != 16) begin
+      fail($sformatf("ring %0d first fetch after its enable asks for %0d descriptors, expected 16",
+                     ring, epoch.fetched));
+    end
+    wait_revealed(ring, 1000);
+  endtask
+
+  // Post a few descriptors with their beats held, send a disable, and release the beats so
+  // that the first is accepted a chosen number of core_clk edges after the edge that follows
+  // the frame's last byte; return the edges actually seen and what became of the descriptors
+  task automatic disable_trial(int ring, int count, int delta, output int seen, output int parsed,
+                               output int dropped);
+    logic [127:0] list [$];
+    logic [31:0] value;
+    tpe_epoch epoch;
+    tpe_descriptor_record first;
+    tpe_frame frame;
+    longint sent;
+    longint frame_edge;
+    int beats;
+    int kept;
+    int waited;
+    epoch = model.rings[ring].current;
+    ring_hold[ring] = 1'b1;
+    for (int number = 0; number < count; number++) begin
+      list.push_back(unique_descriptor());
+    end
+    first = post_list(ring, list);
+    beats = ((first.index + count - 1) >> 1) - (first.index >> 1) + 1;
+    waited = 0;
+    while (epoch.fetched < first.serial + count && waited < 300 && model.errors == 0) begin
+      @(posedge core_clk);
+      waited++;
+    end
+
+    // Send the disable and find the first core_clk edge after its byte 7 is sampled
+    sent = core_cycle;
+    frame = frame_new(OP_WRITE, ring_register(ring, RING_CFG), cfg_value(1'b0, 6, epoch.start));
+    frame.check_status = 1'b1;
+    frame.expected_status = STATUS_OK;
+    frame_queue.push_back(frame);
+    while (frame.first_time == 0) begin
+      @(posedge core_clk);
+    end
+    frame_edge = longint'($floor((frame.first_time + 7.0 * ring_period) / core_period + 0.5)) + 1;
+
+    // Offer the beats in the cycle before the chosen edge
+    do begin
+      @(posedge core_clk);
+      #(core_period / 8.0);
+    end while (core_cycle < frame_edge + delta - 1);
+    ring_hold[ring] = 1'b0;
+    waited = 0;
+    while (epoch.descriptors[first.serial + count - 1].beat_cycle < 0 && waited < 300
+           && model.errors == 0) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    seen = int'(first.beat_cycle - frame_edge);
+
+    // The model learns of the disable only now, so that it takes every beat as landed
+    frame_wait(frame);
+    model.disable_sent(ring, sent);
+    model.disable_done(ring, core_cycle, 12, 40);
+    wait_core(40);
+    register_read(ring_register(ring, RING_STATUS), value);
+    if (value[29:28] != 2'b00) begin
+      fail($sformatf("ring %0d status %h after the disable", ring, value));
+    end
+    model.parse_index_read(ring, int'(value[27:16]));
+    parsed = epoch.revealed - first.serial;
+
+    // Beats land in order, and a dropped beat landed after the disable, so only the
+    // descriptors of the beats before it can have been parsed
+    register_read(ADDRESS_ERR_BEAT, value);
+    dropped = int'(value) - int'(model.counter_value(COUNTER_ERR_BEAT));
+    kept = 2 * (beats - dropped) - first.index % 2;
+    kept = dropped == beats ? 0 : kept < count ? kept : count;
+    if (dropped < 0 || dropped > beats || parsed > kept) begin
+      fail($sformatf("ring %0d: %0d of %0d beats dropped with %0d of %0d descriptors parsed", ring,
+                     dropped, beats, parsed, count));
+    end
+    model.count(COUNTER_ERR_BEAT, dropped);
+  endtask
+
+  // Enable a disabled ring at a new start and check its fetch and requests
+  task automatic enable_again(int ring, int start);
+    void'(model.enable_sent(ring, 6, start));
+    register_write(ring_register(ring, RING_CFG), cfg_value(1'b1, 6, start));
+    ring_wait_enabled(ring, 40);
+    refill_after_enable(ring);
+  endtask
+
+  // One disable trial, then the enable at a new start: even starts keep two descriptors in one
+  // beat, and single descriptors come at both parities
+  task automatic disable_and_enable(int ring, int count, int delta, inout int trials,
+                                    output int seen, output int parsed, output int dropped);
+    disable_trial(ring, count, delta, seen, parsed, dropped);
+    trials++;
+    progress($sformatf("beat at edge %0d after the frame: %0d of %0d parsed, %0d beats dropped",
+                       seen, parsed, count, dropped));
+    enable_again(ring, count == 1 ? (3 * trials) % 32 : (2 * trials) % 32);
+  endtask
+
+  // The write frame reaches the core an unknown number of cycles after its last byte, so the
+  // offset of each trial is counted from the latest edge at which a first descriptor was parsed
+  task automatic test_grant_disable();
+    int target;
+    int kinds [2];
+    int anchor;
+    int trials;
+    int seen;
+    int parsed;
+    int dropped;
+    target = 50;
+    kinds = '{2, 1};
+    round_trip_min = 10;
+    round_trip_max = 10;
+    dma_latency_min = 20;
+    dma_latency_max = 20;
+    dma_shuffle = 1'b0;
+    atq_ready_percent = 100;
+    dfq_ready_percent = 100;
+    dsc_gap_percent = 0;
+    host_auto = 1'b0;
+    ring_latency[target] = 2;
+    ctrl_write(1'b1);
+    clear_counters();
+    ring_enable(target, ring_base(target, 0), 6, 0);
+    refill_after_enable(target);
+    trials = 0;
+
+    foreach (kinds[kind]) begin
+      int deltas [$];
+      int parsed_list [$];
+      int dropped_list [$];
+      int offsets [4];
+      int outcomes [3];
+      int late;
+      progress($sformatf("ring %0d: disable swept over the grants of %0d shadowed descriptor%s",
+                         target, kinds[kind], kinds[kind] > 1 ? "s" : ""));
+
+      // Sweep the beat later until it lands after the disable three times in a row
+      late = 0;
+      anchor = -100;
+      for (int delta = -6; delta <= 60 && late < 3 && model.errors == 0; delta++) begin
+        disable_and_enable(target, kinds[kind], delta, trials, seen, parsed, dropped);
+        deltas.push_back(seen);
+        parsed_list.push_back(parsed);
+        dropped_list.push_back(dropped);
+        late = parsed == 0 && dropped > 0 ? late + 1 : 0;
+        if (parsed > 0 && seen > anchor) begin
+          anchor = seen;
+        end
+      end
+      if (late < 3) begin
+        fail($sformatf("ring %0d: no beat landed after the disable within the sweep", target));
+      end
+
+      // Repeat the edges around the anchor at other phases of ring_clk
+      for (int pass = 0; pass < 2 && model.errors == 0; pass++) begin
+        for (int offset = 2; offset >= -1 && model.errors == 0; offset--) begin
+          disable_and_enable(target, kinds[kind], anchor - offset, trials, seen, parsed, dropped);
+          deltas.push_back(seen);
+          parsed_list.push_back(parsed);
+          dropped_list.push_back(dropped);
+        end
+      end
+
+      // Count the trials at each offset from the anchor, and each outcome
+      offsets = '{0, 0, 0, 0};
+      outcomes = '{0, 0, 0};
+      foreach (deltas[trial]) begin
+        int offset;
+        offset = anchor - deltas[trial];
+        if (offset >= -1 && offset <= 2) begin
+          offsets[offset + 1]++;
+        end
+        outcomes[parsed_list[trial] == kinds[kind] ? 2 : parsed_list[trial] > 0 ? 1 : 0]++;
+      end
+      progress($sformatf("%0d trials, anchor at edge %0d: disable at grant offset -1: %0d, 0: %0d, +1: %0d, +2: %0d; all parsed %0d, some parsed %0d, none parsed %0d, beats dropped %0d",
+                         deltas.size(), anchor, offsets[0], offsets[1], offsets[2], offsets[3],
+                         outcomes[2], outcomes[1], outcomes[0], dropped_list.sum()));
+      foreach (offsets[position]) begin
+        if (offsets[position] == 0) begin
+          fail($sformatf("ring %0d: no trial put the disable at offset %0d from a grant of %0d descriptors",
+                         target, position - 1, kinds[kind]));
+        end
+      end
+    end
+
+    // A disable while the ring is granted every cycle, around the last anchor
+    progress($sformatf("ring %0d: disable swept over a stream of 16 grants", target));
+    for (int delta = anchor - 14; delta <= anchor + 2 && model.errors == 0; delta += 2) begin
+      disable_and_enable(target, 16, delta, trials, seen, parsed, dropped);
+    end
+    progress($sformatf("%0d disables, each followed by an enable, a fetch of 16 and their requests",
+                       trials));
+    finish_traffic(4000);
+    check_counters("after the disables around grants");
+  endtask
