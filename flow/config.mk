@@ -77,10 +77,18 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Placement: timing driven, chains stitched once the cells have places
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
-export PLACE_DENSITY_LB_ADDON        = 0.20
+export PLACE_DENSITY_LB_ADDON        = 0.10
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = flow/global_place.tcl
 export TPE_SCAN_CHAINS               = 8
+
+# Placement: one site of padding on each side of every cell in global placement, so that the router
+# reaches the pins on M1 and M2 without end-of-line clashes between neighbours, and a lower density
+# target, so that the strip under the bank columns is not packed while the south-east stays empty.
+# Legalization keeps no padding: with it, the shadow channel between the bank columns had no room
+# for the hold buffers of the bank inputs after the clock tree (DPL-0036).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 
 # Repair margins: setup room for the kit update, hold room for the top level's flat timing
 export SETUP_SLACK_MARGIN = 25
@@ -98,6 +106,10 @@ export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 # Detailed route: the router's stock 64 passes. DETAILED_ROUTE_END_ITERATION=1 on make's command
 # line stops after the first pass, for a quick layout whose violations are measured, not fixed.
 export DETAILED_ROUTE_END_ITERATION ?= 64
+
+# Route repair: the parasitics folder of a sign-off run, on make's command line, gives the repair
+# sign-off's SPEF files. Left empty, the routed design is extracted with the platform's rules.
+export REPAIR_SPEF_DIR ?=
 
 # Final report: the platform gives M8 and M9 no resistance
 export PRE_FINAL_REPORT_TCL = flow/final_report.tcl

@@ -1,7 +1,7 @@
 # Power grid
 # M1 and M2 followpins, M5 and M6 straps, narrow M7 straps on the two tracks between reserved ones,
 # and an M8 and M9 mesh whose M9 straps are the block's supply pins. The macros join through their
-# M4 pins to the M5 straps that cross them.
+# M4 pins to M5 straps of their own, laid closer than the core's.
 
 # Supply nets
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -32,7 +32,9 @@ set m7_pitch [expr {28 * 3 * double([$m7 getPitch]) / $dbu}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+# The M2 to M5 via stacks under each M5 pair crowd M3 and M4 where the router reaches cell pins,
+# so the M5 pairs stand 10.8 um apart, twice the platform's pitch
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_width -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
@@ -49,4 +51,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grid
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.300
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

@@ -70,6 +70,17 @@ decap. Area is standard cells plus the six macros.
      - 6,623 by the router, 169 in the deck
      - 9,187 cells and 5,954 macros
      - 63,085
+   * - `spread16 <spread16.rst>`_
+     - d139ac9 netlist, spreading settings with padding in legalization too
+     - global routing, repair stopped; first pass of detailed routing on a
+       scratch copy
+     - +25.2 after the tree, −131.1 on the global routes before repair
+     - −23,062 at the stop (1,332 endpoints)
+     - +10.0 after the tree
+     - 0
+     - 22,315 after the router's first pass (31,907 in route16)
+     - about 13,590 after synthesis
+     - not counted
    * - CI flow run
      - d139ac9, INFLIGHT_ENTRIES 16
      - global placement
