@@ -335,6 +335,8 @@ synthesis at INFLIGHT_ENTRIES 16 give these sizes:
   ratio of exactly 1.5 with a margin of 2.16 um, and the core on the
   placement grid comes out at 133.596 x 203.040 um = 27,125 um2, 49.9%.
 * Die: 137.916 x 206.874 um.
+* With the grant's update stage (run grant16) the synthesis gives 7,776 um2
+  of cells, and the same core starts at 50.6%.
 
 The margin between core and die is 1.5 times as wide at the north and south
 as at the east and west, so that the die keeps the ratio of 1.5. The outline
@@ -474,8 +476,8 @@ other. The flop count is estimated from the state that the units hold.
      - about 11,400
 
 That gives about 1,420 flops per chain at 32 entries. At 16 entries the
-synthesized design has 10,393 scan flops, stitched into chains of 1,299 and
-1,300 flops.
+synthesized design has 10,670 scan flops, stitched into chains of 1,333 and
+1,334 flops (run grant16).
 The ring_clk flops sit at the head of one chain. Where that chain passes to
 core_clk flops, a DLLx1 lockup latch clocked by ring_clk holds the last
 ring_clk bit for half a cycle, to keep hold between the two clock trees. The

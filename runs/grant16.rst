@@ -1,0 +1,75 @@
+===========================================
+grant16: the pipelined grant, spread layout
+===========================================
+
+The RTL of 9905b2f registers the ring scheduler's one-hot grant and applies
+it to each ring's state a cycle later, because sign-off of run route16
+missed setup by 103.6 ps on the grant (setup/func/SS: −0.10364 ns,
+u_ring_sched.g_ring[19].grant_ready_q to u_ring_sched.g_ring[36].parse_q[0]).
+This run takes that RTL at INFLIGHT_ENTRIES 16 through the flow with the
+spreading settings of run spread16, from synthesis, on 8 threads (`make
+global-route FLOW_WORK=build/r3 NUM_CORES=8`).
+
+Synthesis and placement
+=======================
+
+Synthesis gives 7,776 um2 of cells (7,580 before), so the fixed core starts
+at 50.6%. There are 10,670 scan flops, 277 more than before (the one-hot
+grant register, a second ready bit per ring and a fifth descriptor buffer
+entry), stitched into 8 chains of 1,333 and 1,334 flops.
+
+The first attempt also padded every cell by a site in legalization. After
+the clock tree, the repair's hold buffers for the bank inputs found no room
+in the shadow channel between the bank columns:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 7 instances:
+   [INFO DPL-0035]  u_shadow.bank_wdata\[499\]$_DFF_P_
+   [INFO DPL-0035]  u_shadow.g_pair\[1\].second\[143\]$_DFF_P_
+   [ERROR DPL-0036] Detailed placement failed.
+
+Legalization now runs without padding (flow/config.mk), and global placement
+keeps its padding of a site on each side. Placement was redone from the
+repair step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - Detailed placement
+     - 3 min 54 s
+     - +24.0
+     - −15.3 (ideal clocks)
+   * - Clock tree and repair
+     - 15 min 27 s
+     - +25.1
+     - −29.6, on a scan input in the shadow (RSZ-0064)
+   * - Global routing and repair
+     - 14 min 57 s
+     - +1.0 (−9.6 before repair)
+     - +9.6 after 302 hold buffers
+
+Global routing
+==============
+
+No layer overflows, and the pipelined grant needs less wire than route16
+(769 mm against 794 mm, and 860 mm for the old grant in spread16):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              402417        177636           44.14%             0 /  0 /  0
+   M3              661259        383724           58.03%             0 /  0 /  0
+   M4              607485        155994           25.68%             0 /  0 /  0
+   M5              698984        251029           35.91%             0 /  0 /  0
+   M6              528858        102870           19.45%             0 /  0 /  0
+   M7              399789         37970            9.50%             0 /  0 /  0
+
+The global routes read −9.6 ps before repair (−265.5 ps in route16 and −131.1
+ps in spread16), on a doorbell's tail register and a ring's window clock gate
+enable, and four resized cells took that to +1.0 ps. The grant no longer
+shows among the worst paths.
