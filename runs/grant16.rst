@@ -73,3 +73,55 @@ The global routes read −9.6 ps before repair (−265.5 ps in route16 and −13
 ps in spread16), on a doorbell's tail register and a ring's window clock gate
 enable, and four resized cells took that to +1.0 ps. The grant no longer
 shows among the worst paths.
+
+Detailed routing
+================
+
+The route stage ran the router's stock 64 passes on 10 threads (`make route
+FLOW_WORK=build/r3 NUM_CORES=10`), the only run on the machine then. The
+violations fell to a handful by the fifth pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Time
+     - Violations after the pass
+     - route16 (8 threads)
+   * - 0
+     - 33 min
+     - 21,219
+     - 31,907 (59 min)
+   * - 1
+     - 51 min
+     - 2,928
+     - 6,623 (76 min)
+   * - 2
+     - 31 min
+     - 1,959
+     - not run
+   * - 3
+     - 23 min
+     - 59
+     - not run
+   * - 4 to 16
+     - 1 to 5 min each
+     - 4, then 3, then 2
+     - not run
+
+The last two never clear. Both are M4 spacing between a bank's obstruction
+and the rdata[0] pin of the bank stacked on it, where the two banks of a
+column abut at y = 121.2 um:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: inst:u_shadow.u_bank2.u_macro net:u_shadow.u_bank0.rdata\[0\]
+   	bbox = (53.8480, 121.2000) - (53.8720, 121.2480) on Layer M4
+   violation type: Metal Spacing
+   	srcs: inst:u_shadow.u_bank3.u_macro net:u_shadow.u_bank1.rdata\[0\]
+   	bbox = (70.8480, 121.2000) - (70.8720, 121.2480) on Layer M4
+
+The pin's wire cannot keep its spacing to the lower bank's M4 obstruction,
+so the banks of a column need a gap between them (flow/macros.tcl places
+them flush). The router then spends its remaining passes on these two.

@@ -83,12 +83,12 @@ decap. Area is standard cells plus the six macros.
      - not counted
    * - `grant16 <grant16.rst>`_
      - 9905b2f (pipelined grant), settings of 868b77d
-     - global routing; detailed routing running
+     - detailed routing, 2 violations left after pass 5 of 64
      - +1.0 on the global routes (−9.6 before repair)
      - 0
      - +9.6 (fast corner, global routes)
      - 0
-     - 21,219 after the router's first pass
+     - 2 by the router (21,219 after its first pass)
      - 13,730 after synthesis (50.6% of the core)
      - 58,640 placed, 66,450 after global routing
    * - CI flow run
