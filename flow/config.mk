@@ -107,9 +107,5 @@ export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 # line stops after the first pass, for a quick layout whose violations are measured, not fixed.
 export DETAILED_ROUTE_END_ITERATION ?= 64
 
-# Route repair: the parasitics folder of a sign-off run, on make's command line, gives the repair
-# sign-off's SPEF files. Left empty, the routed design is extracted with the platform's rules.
-export REPAIR_SPEF_DIR ?=
-
 # Final report: the platform gives M8 and M9 no resistance
 export PRE_FINAL_REPORT_TCL = flow/final_report.tcl

@@ -36,11 +36,13 @@ if {[lsort [dict keys $banks]] ne {0 1 2 3} || ![info exists ring_memory] || ![i
 set bank_width [expr {double([[[dict get $banks 0] getMaster] getWidth]) / $dbu}]
 set bank_height [expr {double([[[dict get $banks 0] getMaster] getHeight]) / $dbu}]
 
-# Place the two columns, the shadow channel between them
+# Place the two columns, the shadow channel between them. The banks of a column stand ten M4
+# tracks apart: stacked flush, the wire to the upper bank's lowest pin (rdata[0]) broke M4 spacing
+# to the lower bank's obstruction, and the router never cleared it.
 set west_x [expr {$core_left + round($::env(TPE_INGRESS_WIDTH) / $site_width) * $site_width}]
 set east_x [expr {$west_x + round(($bank_width + $::env(TPE_CHANNEL_WIDTH)) / $site_width) * $site_width}]
 set upper_y [expr {$core_top - $bank_height}]
-set lower_y [expr {$upper_y - $bank_height}]
+set lower_y [expr {$upper_y - $bank_height - 10 * $m4_pitch}]
 place_macro -macro_name [[dict get $banks 0] getName] -location [list $west_x $upper_y] -orientation MY -exact
 place_macro -macro_name [[dict get $banks 2] getName] -location [list $west_x $lower_y] -orientation MY -exact
 place_macro -macro_name [[dict get $banks 1] getName] -location [list $east_x $upper_y] -orientation R0 -exact
