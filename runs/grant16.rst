@@ -125,3 +125,21 @@ column abut at y = 121.2 um:
 The pin's wire cannot keep its spacing to the lower bank's M4 obstruction,
 so the banks of a column need a gap between them (flow/macros.tcl places
 them flush). The router then spends its remaining passes on these two.
+
+The router's 3 hours 28 minutes ended at 23:51 with 5_route.odb written.
+The final stage was then started from a second checkout of the same
+commit, whose flow/config.mk held a setting line of a post-route repair
+stage that the first checkout's flow.mk counted as a later stage's setting.
+The synthesis stamp therefore differed, and the stage rules removed the
+run's outputs from synthesis on, as they must when inputs change. The routed
+database was lost before fill, GDS or sign-off, so this run has no sign-off
+figures. The setting line is gone (951fb8e), and run gap16 repeats the flow
+with the banks stood apart.
+
+Next
+====
+
+- Run gap16: the banks of each column 0.48 um apart, so that the router can
+  clear the last two violations; then fill, GDS and a whole sign-off run.
+- A post-route repair stage for the last hold, slew and setup misses, on
+  sign-off's extracted parasitics.

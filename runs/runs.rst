@@ -83,7 +83,8 @@ decap. Area is standard cells plus the six macros.
      - not counted
    * - `grant16 <grant16.rst>`_
      - 9905b2f (pipelined grant), settings of 868b77d
-     - detailed routing, 2 violations left after pass 5 of 64
+     - detailed routing, 2 violations left after pass 5 of 64; the database
+       was then lost (see the record)
      - +1.0 on the global routes (−9.6 before repair)
      - 0
      - +9.6 (fast corner, global routes)

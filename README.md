@@ -41,7 +41,7 @@ The design is **not signed off**. It has been taken to GDS once, after two passe
 Closed: the full RTL at INFLIGHT_ENTRIES 16, the reference model and the twelve-run bench (every run passes on the RTL and on the synthesized and routed netlists, coverage and mutants above their bars), equivalence of the final netlist, the crossings, the specification with every review finding R1 to R14 covered by a run, constraints for modes func and shift, the flow on the planned floorplan with scan chains, the whole flow to GDS, the hand-off views (`make handoff` on route16's final database: GDS, abstract with the reserved M7 tracks open, netlist, constraints by mode, register map, and Liberty and SPEF for the slow, fast and typical corners, 16 minutes, all its checks pass), and the project's own checks: the four-state reset run (`make xcheck`), the floorplan and scan targets with the reserved M7 tracks (`make check-floorplan`), the scan shift simulation (`make scan-shift`), and the SLVT share and instance count (`make check-cells`), each seen to fail on a bad input by its `-rejects` target. The reserved tracks and the scan shift pass on the final routed database of run route16. The SDC sets no limit on clock-path slew, so the clock-pin slew script that such a limit would need is not written; the kit's Liberty limits are judged by sign-off.
 
 Open, each with its figure in signoff/pending:
-- Detailed routing. In route16 two passes took 2 hours 16 minutes on 8 threads and left 6,623 violations, mostly end-of-line and spacing rules on M2 and M3, 40% of them in the south strip ([route16](runs/route16.rst)). The shorts that LVS finds and most DRC markers come from this. Spreading the cells and thinning the M5 via stacks cut the first pass's violations by 30% ([spread16](runs/spread16.rst)), and grant16's router reached 2 violations by its fifth pass ([grant16](runs/grant16.rst)). Those two are M4 spacing at the rdata[0] pins where the two banks of a column abut, which the router cannot clear: the banks need a gap between them.
+- Detailed routing. In route16 two passes took 2 hours 16 minutes on 8 threads and left 6,623 violations, mostly end-of-line and spacing rules on M2 and M3, 40% of them in the south strip ([route16](runs/route16.rst)). The shorts that LVS finds and most DRC markers come from this. Spreading the cells and thinning the M5 via stacks cut the first pass's violations by 30% ([spread16](runs/spread16.rst)), and grant16's router reached 2 violations by its fifth pass ([grant16](runs/grant16.rst)). Those two are M4 spacing at the rdata[0] pins where the two banks of a column abut, which the router cannot clear, so the banks now stand 0.48 um apart (951fb8e). grant16's routed database was lost before fill and sign-off when the flow's stage rules removed it (the record says how), so the pipelined grant has not yet been judged by sign-off.
 - Setup at SS, −103.6 ps at route16's sign-off, on the round-robin grant to the 64 rings' parse pointers. The grant is now registered and applied a cycle later (9905b2f), and on grant16's global routes setup is +1.0 ps after repair with the grant off the worst paths; no sign-off run has judged it yet.
 - Hold, −1.5 ps at FF on 2 scan inputs; slew on 82 pins at SS and clock-pin slew up to 151.6 ps at TT.
 - Static IR drop. With the supplies fed at 16 um bump pads (9b02449), route16's layout drops 5.44% on VDD and 5.15% on VSS, at most 1.6% away from the macros; the worst points are the waiter and ring memories' supply connections, which the macro grid of 868b77d strengthens. No routed run has measured that grid yet.
