@@ -331,12 +331,13 @@ synthesis at INFLIGHT_ENTRIES 16 give these sizes:
   = 5,617.9 + 234.1 + 102.1 = 5,954 um2.
 * Estimate: (about 6,000 um2 of cells + 5,954 um2 of macros) / 0.5, about
   24,000 um2, or 127 x 190 um.
-* Synthesis: (7,580 + 5,954) / 0.5 = 27,068 um2. The die is sized at a
-  ratio of exactly 1.5 with a margin of 2.16 um, and the core on the
-  placement grid comes out at 133.596 x 203.040 um = 27,125 um2, 49.9%.
-* Die: 137.916 x 206.874 um.
-* With the grant's update stage (run grant16) the synthesis gives 7,776 um2
-  of cells, and the same core starts at 50.6%.
+* Synthesis with the grant's update stage (run gap16): (7,915 + 5,954) / 0.5
+  = 27,737 um2, counting the synthesized cells' footprints. The die is sized
+  at a ratio of exactly 1.5 with a margin of 2.16 um, and the core on the
+  placement grid comes out at 135.270 x 205.200 um = 27,757 um2, 50.0%.
+* Die: 139.590 x 209.385 um.
+* The core of 133.596 x 203.040 um derived before the update stage would
+  start at 51.1%, outside the floorplan check's 1 point.
 
 The margin between core and die is 1.5 times as wide at the north and south
 as at the east and west, so that the die keeps the ratio of 1.5. The outline
@@ -539,9 +540,10 @@ core was sized for 50% after the setting was fixed.
      - 70,418, of which 11,067 hold buffers
 
 Even the smallest setting is over 50,000 once the tree is built, so
-INFLIGHT_ENTRIES is 16. With it the synthesis gives 7,580 um2 of cells and
-5,954 um2 of macros, and the core is fixed at 133.596 x 203.040 um (die
-137.916 x 206.874 um), which floorplan.tcl derives for 50%. The hold buffers
+INFLIGHT_ENTRIES is 16. With it and the grant's update stage the synthesis
+gives 7,915 um2 of cells and 5,954 um2 of macros, and the core is fixed at
+135.270 x 205.200 um (die 139.590 x 209.385 um), which floorplan.tcl derives
+for 50%. The hold buffers
 come from an unbalanced clock tree and not from the estimate of about five
 per macro input and one per four scan flops (about 6,500), so the count after
 the tree is expected to fall once the tree is balanced. The figures come from

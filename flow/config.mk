@@ -48,10 +48,11 @@ export PRE_FLOORPLAN_TCL  = flow/floorplan.tcl
 export TPE_UTILIZATION    = 0.50
 export TPE_ASPECT_RATIO   = 1.5
 export TPE_CORE_MARGIN    = 2.16
-# Core width and height in um, derived by floorplan.tcl from the synthesis at INFLIGHT_ENTRIES 16
-# (7,580 um2 of cells and 5,954 um2 of macros at 50%) and fixed here, so that every run has one outline
-export TPE_CORE_WIDTH    ?= 133.596
-export TPE_CORE_HEIGHT   ?= 203.040
+# Core width and height in um, derived by floorplan.tcl from the synthesis of the pipelined grant at
+# INFLIGHT_ENTRIES 16 (7,915 um2 of cells and 5,954 um2 of macros at 50%) and fixed here, so that
+# every run has one outline
+export TPE_CORE_WIDTH    ?= 135.270
+export TPE_CORE_HEIGHT   ?= 205.200
 export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
 export IO_CONSTRAINTS     = flow/pins.tcl
 export IO_PLACER_H        = M4 M6

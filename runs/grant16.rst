@@ -13,8 +13,10 @@ global-route FLOW_WORK=build/r3 NUM_CORES=8`).
 Synthesis and placement
 =======================
 
-Synthesis gives 7,776 um2 of cells (7,580 before), so the fixed core starts
-at 50.6%. There are 10,670 scan flops, 277 more than before (the one-hot
+Synthesis gives 7,776 um2 of cells by Yosys's count (7,580 before), or
+7,915 um2 by the cells' footprints, which the floorplan check counts, so the
+core fixed for the earlier RTL starts at 51.1%, outside the check's 1 point.
+The run went on with that core; the outline is derived again for run gap16. There are 10,670 scan flops, 277 more than before (the one-hot
 grant register, a second ready bit per ring and a fifth descriptor buffer
 entry), stitched into 8 chains of 1,333 and 1,334 flops.
 

@@ -90,7 +90,7 @@ decap. Area is standard cells plus the six macros.
      - +9.6 (fast corner, global routes)
      - 0
      - 2 by the router (21,219 after its first pass)
-     - 13,730 after synthesis (50.6% of the core)
+     - 13,730 after synthesis by Yosys, 51.1% of the core by footprints
      - 58,640 placed, 66,450 after global routing
    * - CI flow run
      - d139ac9, INFLIGHT_ENTRIES 16

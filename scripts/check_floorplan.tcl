@@ -129,17 +129,19 @@ if {[dict size $banks] == 4} {
     }
 }
 
-# North edge: the bank columns flush, the smaller memories within one M4 track, where their pins land on track
+# North edge: the bank columns flush, each lower bank ten M4 tracks under the upper one, the smaller
+# memories within one M4 track, where their pins land on track
+set m4_pitch [[$tech findLayer M4] getPitch]
 dict for {number inst} $banks {
     set upper [expr {$number < 2}]
     if {$upper} {
         verdict [expr {[[$inst getBBox] yMax] == [$core yMax]}] "north edge: bank $number flush with the core"
     } else {
         set above [dict get $banks [expr {$number - 2}]]
-        verdict [expr {[[$inst getBBox] yMax] == [[$above getBBox] yMin]}] "north edge: bank $number directly under bank [expr {$number - 2}]"
+        set gap [expr {[[$above getBBox] yMin] - [[$inst getBBox] yMax]}]
+        verdict [expr {$gap == 10 * $m4_pitch}] [format "north edge: bank %d %.3f um under bank %d (ten M4 tracks)" $number [um $gap] [expr {$number - 2}]]
     }
 }
-set m4_pitch [[$tech findLayer M4] getPitch]
 foreach inst [concat [expr {[info exists ring_memory] ? $ring_memory : {}}] [expr {[info exists waiter_memory] ? $waiter_memory : {}}]] {
     set gap [expr {[$core yMax] - [[$inst getBBox] yMax]}]
     verdict [expr {$gap >= 0 && $gap < $m4_pitch}] [format "north edge: %s %.3f um below the core edge (under one M4 pitch)" [$inst getName] [um $gap]]
