@@ -28,7 +28,7 @@ The design is **not signed off**. It has been taken to GDS once, after two passe
 | Grant to request | ≤ 10 cycles | 6 cycles from the grant; 11 from the beat's acceptance, bound 13 (3 to land, 10 from the grant) | bench test=latency | f355ab5 |
 | Placed instances | about 50,000 | 58,640 placed, 66,450 after global routing | [grant16](runs/grant16.rst) | 9905b2f with the settings of 868b77d |
 | INFLIGHT_ENTRIES | 16 to 32, nearest to 50,000 instances | 16 | [trial32](runs/trial32.rst), [trial16](runs/trial16.rst) | 4f183d0 |
-| Outline | ratio 1.5, 50% at the start | die 139.590 x 209.385 um (1.50), 50.0%, derived for the pipelined grant; grant16 ran on the earlier 137.916 x 206.874 um die at 51.1% | `make check-floorplan` on gap16's placement | this commit's parent chain, see runs/runs.rst |
+| Outline | ratio 1.5, 50% at the start | die 139.590 x 209.385 um (1.50), 50.0%, derived for the pipelined grant; grant16 ran on the earlier 137.916 x 206.874 um die at 51.1% | `make check-floorplan` on gap16's global placement | e0643d4 |
 | SLVT share | ≤ 35% of instances | 14.2% after routing | [route16](runs/route16.rst) | d139ac9 with the hooks of 638beb7 |
 | Scan | 8 chains within 10%, each shifting | 8 chains of 1,299 to 1,300 flops, one lockup latch; all 8 shift in simulation on the final netlist (route16); 8 chains of 1,333 to 1,334 flops stitched in grant16 | `make check-floorplan scan-shift` on route16's final database; grant16's stitch report | d139ac9 with the hooks of 638beb7; 9905b2f |
 | Line and branch coverage | ≥ 90% | 99.75% and 99.0% | signoff --only coverage | f355ab5 |
