@@ -92,6 +92,16 @@ decap. Area is standard cells plus the six macros.
      - 2 by the router (21,219 after its first pass)
      - 13,730 after synthesis by Yosys, 51.1% of the core by footprints
      - 58,640 placed, 66,450 after global routing
+   * - `gap16 <gap16.rst>`_
+     - 9905b2f, banks apart and outline of e0643d4
+     - clock tree, running
+     - +49.8 placed
+     - 0
+     - −15.3 (ideal clocks)
+     - not run
+     - not run
+     - 13,869 after synthesis (50.0% of the core)
+     - 58,778 placed
    * - CI flow run
      - d139ac9, INFLIGHT_ENTRIES 16
      - global placement
