@@ -37,3 +37,31 @@ tracks, 8 chains of 1,333 and 1,334 flops), and so do `make check-flow`,
      - −15.3 (ideal clocks)
 
 Placement holds 58,778 instances (SLVT 14.7%), 17.6% over 50,000.
+
+Clock tree and global routing
+=============================
+
+After the tree and its repair (17 min 22 s) setup reads +32.3 ps and hold
++2.5 ps. Global routing finds no overflow, with 766 mm of wire:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              416754        181747           43.61%             0 /  0 /  0
+   M3              684267        381773           55.79%             0 /  0 /  0
+   M4              625962        159488           25.48%             0 /  0 /  0
+   M5              721357        246613           34.19%             0 /  0 /  0
+   M6              541368        100497           18.56%             0 /  0 /  0
+   M7              410015         35447            8.65%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 766313 um
+
+The global routes read −6.6 ps on 2 endpoints before repair (a ring's clock
+gate enables), and +0.1 ps after one cell was resized. Hold was repaired to
++10.0 ps with 249 buffers. The stage's own report was still running when
+this record was written, so its final figures are not in it.
+
+Next
+====
+
+- Detailed routing from this run's global routes, then fill, GDS and a
+  whole sign-off run, which is the first to judge the pipelined grant.

@@ -94,11 +94,11 @@ decap. Area is standard cells plus the six macros.
      - 58,640 placed, 66,450 after global routing
    * - `gap16 <gap16.rst>`_
      - 9905b2f, banks apart and outline of e0643d4
-     - clock tree, running
-     - +49.8 placed
+     - global routing
+     - +0.1 on the global routes (−6.6 before repair), +49.8 placed
      - 0
-     - −15.3 (ideal clocks)
-     - not run
+     - +10.0 (fast corner, global routes)
+     - 0
      - not run
      - 13,869 after synthesis (50.0% of the core)
      - 58,778 placed

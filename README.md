@@ -21,7 +21,7 @@ The design is **not signed off**. It has been taken to GDS once, after two passe
 | Static IR drop | ≤ 3% per rail | 5.73% on VDD, 7.27% on VSS (estimate: typical-only macro views), fed at 12 bump points a rail | [route16](runs/route16.rst) | as above |
 | Power on the workload | | 40.9 mW, 30.4 mW of it the macros' stated power | [route16](runs/route16.rst) | as above |
 | Slew | kit limits; clock pins within 60 ps | 82 pins over 0.32 ns at SS; clock pins up to 151.6 ps at TT | [route16](runs/route16.rst) | as above |
-| Setup on the global routes | | +1.0 ps after repair, −9.6 ps before it (route16: −265.5 ps) | [grant16](runs/grant16.rst) | 9905b2f with the settings of 868b77d |
+| Setup on the global routes | | +0.1 ps after repair, −6.6 ps before it on the new outline (grant16: −9.6 ps; route16: −265.5 ps) | [gap16](runs/gap16.rst), [grant16](runs/grant16.rst) | e0643d4; 9905b2f with the settings of 868b77d |
 | Descriptors per 1,000 cycles | ≥ 1,000 | 1,000 | bench test=workload | f355ab5 |
 | Requests per 1,000 cycles | ≥ 1,000 | 1,000 | bench test=workload | f355ab5 |
 | Chained split descriptors per 1,000 cycles | ≥ 1,000 | 1,000 | bench test=split | f355ab5 |
