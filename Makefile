@@ -22,6 +22,10 @@ help:
 	@echo "make scan-shift    trace every scan chain and simulate its shift (SCAN_DB, default the final database)"
 	@echo "make scan-shift-rejects  the scan shift check on two broken copies of the database, which must fail"
 	@echo "make check-reserved-rejects  the floorplan check on a routed copy with a wire on a reserved track, which must fail"
+	@echo "make power-sources  IR sources from the bump array on the floorplan's M9 straps (POWER_DB)"
+	@echo "make update-power-sources  write those sources into the sign-off configuration"
+	@echo "make check-power-sources  the sign-off configuration's IR sources against the generated ones"
+	@echo "make check-power-sources-rejects  the comparison on a copy with one source moved, which must fail"
 	@echo "make early         sign-off's early run on the placed design"
 	@echo "make handoff       the hand-off views of the final block in build/flow/handoff"
 	@echo "make ci            what .ci/run runs"
@@ -107,6 +111,42 @@ scan-shift-rejects: $(if $(SCAN_DB),,final)
 	grep -q '^FAIL shift: chain ' $(SCAN_WORK)/cases/scan_enable_tied.log
 	! grep -q '^exit status 0$$' $(SCAN_WORK)/cases/scan_enable_tied.log
 
+# Place the top level's bump array on the M9 straps of POWER_DB, else of the floorplan, and write
+# the IR sources that sign-off reads
+POWER_WORK := $(FLOW_WORK)/power
+.PHONY: power-sources
+power-sources: $(if $(POWER_DB),,floorplan)
+	mkdir -p $(POWER_WORK)
+	set -o pipefail; POWER_DB=$(or $(POWER_DB),$(FLOW_RESULTS)/2_floorplan.odb) \
+	    openroad -no_init -no_splash -exit scripts/power_sources.tcl | tee $(POWER_WORK)/sources.log
+	grep -E '^sources\.(VDD|VSS) = ' $(POWER_WORK)/sources.log > $(POWER_WORK)/sources.toml
+	test "$$(wc -l < $(POWER_WORK)/sources.toml)" -eq 2
+
+# Replace the IR sources in the sign-off configuration with the generated ones
+.PHONY: update-power-sources
+update-power-sources: power-sources
+	sed -i -e '/^sources\.VSS = /d' -e '/^sources\.VDD = /{r $(POWER_WORK)/sources.toml' -e 'd}' $(SIGNOFF_CONFIG)
+
+# Compare the IR sources of POWER_CONFIG, else of the sign-off configuration, with the generated ones
+.PHONY: check-power-sources
+check-power-sources: power-sources
+	@if grep -E '^sources\.(VDD|VSS) = ' $(or $(POWER_CONFIG),$(SIGNOFF_CONFIG)) | cmp -s - $(POWER_WORK)/sources.toml; then \
+	    echo "PASS power sources: $(or $(POWER_CONFIG),$(SIGNOFF_CONFIG)) matches the bumps on the M9 straps"; \
+	else \
+	    echo "FAIL power sources: $(or $(POWER_CONFIG),$(SIGNOFF_CONFIG)) differs from the bumps on the M9 straps"; \
+	    exit 1; \
+	fi
+
+# Move one VDD source in a copy of the sign-off configuration, and require the comparison to fail
+.PHONY: check-power-sources-rejects
+check-power-sources-rejects: power-sources
+	sed -E '/^sources\.VDD = /s/\["M9", ([0-9.]+), ([0-9.]+)\]/["M9", \1, 1\2]/' $(SIGNOFF_CONFIG) > $(POWER_WORK)/moved_source.toml
+	! cmp -s $(SIGNOFF_CONFIG) $(POWER_WORK)/moved_source.toml
+	{ $(MAKE) --no-print-directory check-power-sources POWER_CONFIG=$(POWER_WORK)/moved_source.toml; \
+	    echo "exit status $$?"; } 2>&1 | tee $(POWER_WORK)/moved_source.log
+	grep -q '^FAIL power sources' $(POWER_WORK)/moved_source.log
+	! grep -q '^exit status 0$$' $(POWER_WORK)/moved_source.log
+
 # Run sign-off's early checks on the placed database
 .PHONY: early
 early: global-place
@@ -150,4 +190,5 @@ signoff: final
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory check-cells CELLS_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-power-sources POWER_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	exit $$status
