@@ -154,7 +154,8 @@ early: global-place
 
 # Everything that CI runs after the tools are installed
 .PHONY: ci
-ci: test xcheck xcheck-rejects check-flow check-floorplan check-floorplan-rejects early
+ci: test xcheck xcheck-rejects check-flow check-floorplan check-floorplan-rejects check-power-sources \
+    check-power-sources-rejects early
 
 # Hand-off views of the final block for the top level: GDS, abstract, netlist, timing models and
 # parasitics by corner, constraints by mode and the register map. HANDOFF_DB names another
