@@ -137,12 +137,15 @@ check-power-sources: power-sources
 	    exit 1; \
 	fi
 
-# Move one VDD source in a copy of the sign-off configuration, and require the comparison to fail
+# Move one VDD source in a copy of the sign-off configuration, and require the comparison to fail.
+# The inner make is given the database, so that it runs no flow stage: a flow stage would count its
+# command line as a new setting and build again from synthesis.
 .PHONY: check-power-sources-rejects
 check-power-sources-rejects: power-sources
 	sed -E '/^sources\.VDD = /s/\["M9", ([0-9.]+), ([0-9.]+)\]/["M9", \1, 1\2]/' $(SIGNOFF_CONFIG) > $(POWER_WORK)/moved_source.toml
 	! cmp -s $(SIGNOFF_CONFIG) $(POWER_WORK)/moved_source.toml
-	{ $(MAKE) --no-print-directory check-power-sources POWER_CONFIG=$(POWER_WORK)/moved_source.toml; \
+	{ $(MAKE) --no-print-directory check-power-sources POWER_CONFIG=$(POWER_WORK)/moved_source.toml \
+	    POWER_DB=$(or $(POWER_DB),$(FLOW_RESULTS)/2_floorplan.odb); \
 	    echo "exit status $$?"; } 2>&1 | tee $(POWER_WORK)/moved_source.log
 	grep -q '^FAIL power sources' $(POWER_WORK)/moved_source.log
 	! grep -q '^exit status 0$$' $(POWER_WORK)/moved_source.log
