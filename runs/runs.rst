@@ -94,14 +94,14 @@ decap. Area is standard cells plus the six macros.
      - 58,640 placed, 66,450 after global routing
    * - `gap16 <gap16.rst>`_
      - 9905b2f, banks apart and outline of e0643d4
-     - global routing
-     - +0.1 on the global routes (−6.6 before repair), +49.8 placed
+     - GDS and a whole sign-off run
+     - −4.7 at sign-off (+0.1 on the global routes)
+     - −9.2
+     - +4.0 (fast corner, sign-off)
      - 0
-     - +10.0 (fast corner, global routes)
-     - 0
-     - not run
-     - 13,869 after synthesis (50.0% of the core)
-     - 58,778 placed
+     - 0 by the router; deck markers only in a stock block's classes
+     - 15,480 (9,526 cells, 5,954 macros)
+     - 58,778 placed, 65,655 after routing
    * - CI flow run
      - d139ac9, INFLIGHT_ENTRIES 16
      - global placement
