@@ -102,6 +102,16 @@ decap. Area is standard cells plus the six macros.
      - 0 by the router; deck markers only in a stock block's classes
      - 15,480 (9,526 cells, 5,954 macros)
      - 58,778 placed, 65,655 after routing
+   * - `eco16 <eco16.rst>`_
+     - gap16's routed database
+     - repair after routing, two trials
+     - +27.1 by threshold swaps, not valid: 69 nets lost their wires
+     - 0
+     - +4.0 (unchanged)
+     - not run
+     - 1,653 by the router after repair and 190 new cells, stopped
+     - not changed
+     - 65,655, 190 more in the repair trial
    * - CI flow run
      - d139ac9, INFLIGHT_ENTRIES 16
      - global placement
