@@ -15,6 +15,7 @@ help:
 	@echo "make xcheck-rejects  the same run on a copy of the RTL with one reset removed, which must fail"
 	@echo "make test          sign-off's lock, design, bench and mutant checks (the CI test)"
 	@echo "make place         flow through detailed placement"
+	@echo "make timing-eco    flow through detailed routing and the threshold voltage swaps after it"
 	@echo "make check-flow    unconstrained endpoints, unmatched constraints, macros and supplies"
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
 	@echo "make check-cells   placed instance count and SLVT share (CELLS_DB, default the placed database)"

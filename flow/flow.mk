@@ -80,6 +80,7 @@ flow_clean_cts       = $(FLOW_MAKE) clean_cts clean_route clean_finish >/dev/nul
 flow_clean_global_route = $(FLOW_MAKE) clean_route clean_finish >/dev/null
 flow_clean_route     = rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* && \
                        $(FLOW_MAKE) clean_finish >/dev/null
+flow_clean_timing_eco = rm -f $(FLOW_RESULTS)/5_4_* && $(FLOW_MAKE) clean_finish >/dev/null
 flow_clean_final     = $(FLOW_MAKE) clean_finish >/dev/null
 
 # Synthesis to a netlist: RTL, the config's other settings and the tools' versions
@@ -126,8 +127,14 @@ $(eval $(call flow_stage,route,global-route,/dev/null,\
     $(call flow_settings,$(flow_route_settings)); echo '$(call flow_effective,DETAILED_ROUTE_END_ITERATION)',\
     $(FLOW_RESULTS)/5_route.odb,$(flow_clean_route),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 
+# Threshold voltage swaps on the routed design's own extraction, which keep every wire. The stage
+# rewrites 5_route.odb from the router's 5_3_fillcell.odb and writes its SPEF last.
+$(eval $(call flow_stage,timing-eco,route,flow/timing_eco.tcl,true,\
+    $(FLOW_RESULTS)/5_4_timing_eco.spef,$(flow_clean_timing_eco),\
+    run RUN_SCRIPT=flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_4_timing_eco))
+
 # Fill, final report and GDS
-$(eval $(call flow_stage,final,route,flow/final_report.tcl,\
+$(eval $(call flow_stage,final,timing-eco,flow/final_report.tcl,\
     $(call flow_settings,$(flow_final_settings)),\
     $(FLOW_RESULTS)/6_final.gds,$(flow_clean_final),do-finish do-gds))
 

@@ -1,6 +1,6 @@
-=====================================================
-eco16: repair after routing, tried on gap16's layout
-=====================================================
+=============================================
+eco16: timing repair on gap16's routed layout
+=============================================
 
 Run gap16's sign-off left setup at −4.7 ps on 3 endpoints and slew over the
 limit on 12 pins, on a layout whose routing, DRC and LVS pass. Both fixes were
@@ -82,14 +82,32 @@ remove the wires, which the stage's new check caught:
    Error: timing_eco.tcl, 106 Timing ECO: _001607_ lost its wires
 
 A plain database swap in a session without the timing tools keeps the wire
-(_066715_ from OA22x2_ASAP7_75t_R to OA22x2_ASAP7_75t_SL, net _001607_). The
-stage is therefore not part of the flow yet.
+(_066715_ from OA22x2_ASAP7_75t_R to OA22x2_ASAP7_75t_SL, net _001607_).
+
+The stage was written again in that form (flow/timing_eco.tcl): the resizer
+chooses the swaps in a session of its own and writes them to a file, and the
+stage applies them as plain database swaps to the routed database, fails on
+any swap outside one footprint or any routed net without its wires, and
+reports the slack on the written database's own extraction. On the same copy
+of gap16's routed database, with the script as committed except for two
+reworded comments (13 min 13 s):
+
+.. code-block:: text
+
+   Timing ECO: routed, setup WNS -4.7 ps TNS -9.2 ps on 3 endpoints, hold WNS 4.0 ps on 0 endpoints, 12 slew misses
+   Timing ECO: 26 cells swapped to another threshold voltage
+   Timing ECO: 65795 routed nets keep their wires
+   Timing ECO: after the ECO, setup WNS 25.9 ps TNS 0.0 ps on 0 endpoints, hold WNS 4.0 ps on 0 endpoints, 12 slew misses
+
+The stage now stands between route and final. Fill, GDS and sign-off have not
+run on its output, so the design's sign-off figures are still gap16's.
 
 Result
 ======
 
-Nothing from this run is in the flow. gap16 stays the design's sign-off
-layout, with its setup and slew misses.
+The repair with new cells is not in the flow. The threshold voltage swaps
+are, as the stage timing-eco, but no sign-off run has judged its output, so
+gap16 stays the design's sign-off layout, with its setup and slew misses.
 
 .. list-table::
    :header-rows: 1
@@ -106,13 +124,14 @@ layout, with its setup and slew misses.
      - 26 swaps
      - +27.1 ps
      - 69 nets lost their wires
+   * - Swaps chosen apart, applied to the database
+     - 26 swaps
+     - +25.9 ps
+     - all 65,795 routed nets keep their wires
 
 Next
 ====
 
-- Let the resizer choose the swaps in a session of its own and write them to a
-  file, then apply them with plain database swaps in a session without the
-  timing tools, check that every routed net keeps its wires, and sign off the
-  result.
+- Run fill, GDS and a whole sign-off on the stage's output.
 - Fix the 12 slew pins with a larger driver of the same footprint where one
   exists, or route their two nets again.

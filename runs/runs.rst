@@ -104,8 +104,8 @@ decap. Area is standard cells plus the six macros.
      - 58,778 placed, 65,655 after routing
    * - `eco16 <eco16.rst>`_
      - gap16's routed database
-     - repair after routing, two trials
-     - +27.1 by threshold swaps, not valid: 69 nets lost their wires
+     - repair after routing, three trials, the last through the timing ECO stage
+     - +25.9 by 26 threshold swaps, wires kept (flow's timer); not signed off
      - 0
      - +4.0 (unchanged)
      - not run

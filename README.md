@@ -41,7 +41,7 @@ The design is **not signed off**. Run [gap16](runs/gap16.rst) (RTL 9905b2f, outl
 Closed: the full RTL at INFLIGHT_ENTRIES 16, the reference model and the twelve-run bench (every run passes on the RTL and on the synthesized and final netlists, coverage and mutants above their bars), equivalence of the final netlist, the crossings, the specification with every review finding R1 to R17 covered by a run, constraints for modes func and shift, the flow on the planned floorplan with scan chains, and the whole flow to GDS with detailed routing, DRC, LVS, hold and clock-pin slew passing at sign-off (run gap16). The hand-off views are built on gap16's final database (`make handoff`: GDS, abstract with the reserved M7 tracks open, netlist, constraints by mode, register map, and Liberty and SPEF for the slow, fast and typical corners, each corner in a session of its own, 15 minutes, all 18 of its checks pass). The project's own checks pass on gap16's final database: the four-state reset run (`make xcheck`), the floorplan and scan targets with the reserved M7 tracks (`make check-floorplan`), the scan shift simulation (`make scan-shift`), the SLVT share (`make check-cells`) and the IR sources against the M9 straps (`make check-power-sources`), each seen to fail on a bad input by its `-rejects` target. The SDC sets no limit on clock-path slew, so the clock-pin slew script that such a limit would need is not written; sign-off judges clock-pin slew at TT.
 
 Open, each with its figure in signoff/pending:
-- Setup at SS, −4.7 ps on 3 endpoints: rings' window clock gate enables, whose clock arrives 125 ps before the launching register's ([gap16](runs/gap16.rst)). On gap16's routed database, 26 threshold voltage swaps of one footprint reach +27.1 ps on sign-off's extraction, but the resizer's swap removes the wires of the nets on each swapped cell, so the swaps are not in the flow yet; repair with new cells left 1,653 router violations after its first pass ([eco16](runs/eco16.rst)).
+- Setup at SS, −4.7 ps on 3 endpoints: rings' window clock gate enables, whose clock arrives 125 ps before the launching register's ([gap16](runs/gap16.rst)). A timing ECO stage between route and final (`make timing-eco`, flow/timing_eco.tcl) now swaps 26 cells to another threshold voltage of the same footprint on gap16's routed database, keeping every wire, and the flow's timer reads +25.9 ps on that database's own extraction, which matches sign-off's; no sign-off run has judged it yet. Repair with new cells was tried first and left 1,653 router violations after its first pass ([eco16](runs/eco16.rst)).
 - Static IR drop, 3.24% on VDD and 3.07% on VSS, at the waiter memory's supply pins near the north edge; the standard cells drop at most 2.4%.
 - One port register, g_ring[51].window_q[9], behind its ring's window clock gate, is clocked 69.3 ps after the port registers' mean at SS (62.5 ps allowed).
 - Slew on 12 pins of two nets at SS, up to 0.3265 ns against 0.32 ns.
@@ -58,7 +58,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run signoff/tpe.toml --only lock,design,bench,mutants`, the four-state reset check (`make xcheck xcheck-rejects`), the flow through global placement, the flow and floorplan checks (`make check-flow check-floorplan check-floorplan-rejects`), the IR source comparison on the floorplan (`make check-power-sources check-power-sources-rejects`) and `signoff run --early` on the placed database.
 
-`make signoff` builds the level to GDS and runs `signoff run` and the project's own checks on the final database; `make handoff` writes the views for the top level. Flow stages are targets of their own (`make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make final`), each redone only when the content of its inputs changes, and `FLOW_WORK` names the build folder. The recorded runs use `NUM_CORES=8`, except gap16's detailed routing, which used `NUM_CORES=10`; use the same count to repeat them. Other targets: `make lint`, `make check-cells`, `make scan-shift`, `make update-power-sources` (writes the IR sources for a new floorplan into the sign-off configuration), and `make help`.
+`make signoff` builds the level to GDS and runs `signoff run` and the project's own checks on the final database; `make handoff` writes the views for the top level. Flow stages are targets of their own (`make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make timing-eco`, `make final`), each redone only when the content of its inputs changes, and `FLOW_WORK` names the build folder. The recorded runs use `NUM_CORES=8`, except gap16's detailed routing, which used `NUM_CORES=10`; use the same count to repeat them. Other targets: `make lint`, `make check-cells`, `make scan-shift`, `make update-power-sources` (writes the IR sources for a new floorplan into the sign-off configuration), and `make help`.
 
 | Folder | Contents |
 | --- | --- |
