@@ -8,7 +8,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc
 
 ## Targets and results
 
-The design is **not signed off**. Run [gap16](runs/gap16.rst) (RTL 9905b2f, outline and flow of e0643d4) is routed with no router violation, and one whole `signoff run` has judged its GDS in both modes at SS, TT and FF (25 minutes on 10 cores): routing, DRC, LVS, hold, equivalence, the bench on the final netlist and the goals pass. Four sign-off items stay open by small margins, each with its figure in signoff/pending: setup at SS (−4.7 ps on 3 endpoints), static IR drop (3.24% on VDD, 3.07% on VSS, at the waiter memory), one port register's clock skew at SS (69.3 ps against 62.5 ps) and slew on 12 pins at SS (0.3265 ns against 0.32 ns). The project's instance count check fails too. The figures below name the run that measured them.
+The design is **not signed off**. Run [gap16](runs/gap16.rst) (RTL 9905b2f, outline and flow of e0643d4) is routed with no router violation, and one whole `signoff run` has judged its GDS in both modes at SS, TT and FF (25 minutes on 10 cores): routing, DRC, LVS, hold, equivalence, the bench on the final netlist and the goals pass. Four sign-off items stay open by small margins, each with its figure in signoff/pending: setup at SS (−4.7 ps on 3 endpoints), static IR drop (3.24% on VDD, 3.07% on VSS, at the waiter memory), one port register's clock skew at SS (69.3 ps against 62.5 ps) and slew on 12 pins at SS (0.3265 ns against 0.32 ns). The project's instance count check fails too. Since that run a timing ECO stage (37bf168) swaps 26 cells to a faster threshold voltage on gap16's routed database, which reads +25.9 ps of setup on the flow's timer ([eco16](runs/eco16.rst)); fill, GDS and sign-off have not yet run on it. The figures below name the run that measured them.
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
