@@ -3,7 +3,7 @@
 # Frames in
 set frame_in [get_ports rri_*]
 set_input_delay {*}[at_mean_arrival ring_clk] -max 2000 $frame_in
-set_input_delay {*}[at_mean_arrival ring_clk] -min 0 $frame_in
+set_input_delay {*}[at_mean_arrival ring_clk] -min $input_min_delay $frame_in
 
 # Frames out
 set frame_out [get_ports rro_*]

@@ -35,8 +35,8 @@ set scan_data_out [get_ports scan_out*]
 # Chain heads: the mixed chain starts in ring_clk, the others in core_clk
 set_input_delay {*}[at_mean_arrival core_clk] -max $scan_budget $scan_data_in
 set_input_delay {*}[at_mean_arrival ring_clk] -max $scan_budget -add_delay $scan_data_in
-set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_data_in
-set_input_delay {*}[at_mean_arrival ring_clk] -min 0 -add_delay $scan_data_in
+set_input_delay {*}[at_mean_arrival core_clk] -min $input_min_delay $scan_data_in
+set_input_delay {*}[at_mean_arrival ring_clk] -min $input_min_delay -add_delay $scan_data_in
 
 # Chain tails, all in core_clk
 set_output_delay {*}[at_mean_arrival core_clk] -max $scan_budget $scan_data_out

@@ -95,9 +95,11 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export SETUP_SLACK_MARGIN = 25
 export HOLD_SLACK_MARGIN  = 10
 
-# Slew and capacitance repair aims 20% inside the limits. With no margin, two nets that met the
-# 320 ps limit on the placement estimate read up to 326.5 ps after extraction in run gap16.
-export SLEW_MARGIN = 20
+# Slew and capacitance repair aims inside the limits. With no margin, two nets that met the 320 ps
+# limit on the placement estimate read up to 326.5 ps after extraction in run gap16. With 20%, an
+# AO21x1 driving a clock gate enable over 91 um read 255 ps on the placement estimate and 322 ps
+# after extraction in run close16, so slew repair aims 30% inside.
+export SLEW_MARGIN = 30
 export CAP_MARGIN  = 20
 
 # Clock tree: repair runs in the post-tree hook, after the SDC is read again with the tree built

@@ -140,6 +140,83 @@ dict for {name iterms} $macro_pins {
     puts [format "Clock tree: %s on %s from %s, %.0f ps at the slow corner for a target of %.0f ps" \
         $name [$buffer getName] [$tap getName] $latency $target]
 }
+
+# Give clock sinks far from their leaf buffer buffers of their own. The tree builder hung the ring
+# reset synchronizer's flops at the south edge on leaves 130 um to the north, and the long wire gave
+# their clock pins 106 ps of slew at TT (run close16), while the tree's other sinks lie within 60 um
+# of their leaf. The new buffers hang on the leaf's parent net and step from its driver to the sinks
+# at most 60 um apart.
+set far_limit [ord::microns_to_dbu 80]
+set step_limit [ord::microns_to_dbu 60]
+set far_groups {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set leaf_buffer [tree_driver $net]
+    if {$leaf_buffer eq "" || ![regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
+        continue
+    }
+    lassign [$leaf_buffer getLocation] leaf_x leaf_y
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || [[$inst getMaster] isBlock] || [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {abs($x - $leaf_x) + abs($y - $leaf_y) > $far_limit} {
+            dict lappend far_groups [tree_input $leaf_buffer] [list $load $leaf_buffer]
+        }
+    }
+}
+
+set far_index 0
+dict for {parent loads} $far_groups {
+    # Find the sinks' centre and the parent's driver
+    set sum_x 0
+    set sum_y 0
+    foreach entry $loads {
+        lassign [[[lindex $entry 0] getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    lassign [[tree_driver $parent] getLocation] start_x start_y
+    set distance [expr {abs($centre_x - $start_x) + abs($centre_y - $start_y)}]
+    set steps [expr {max(1, int(ceil(double($distance) / $step_limit)))}]
+
+    # Place the buffers along the straight line from the driver, the last one at the sinks
+    set master [[lindex $loads 0 1] getMaster]
+    set tap $parent
+    for {set step 1} {$step <= $steps} {incr step} {
+        set buffer [odb::dbInst_create $block $master clkbuf_far_$far_index]
+        set net [odb::dbNet_create $block clknet_far_$far_index]
+        incr far_index
+        $net setSigType CLOCK
+        $buffer setLocation [expr {$start_x + ($centre_x - $start_x) * $step / $steps}] \
+            [expr {$start_y + ($centre_y - $start_y) * $step / $steps}]
+        $buffer setPlacementStatus PLACED
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $tap
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $net
+            }
+        }
+        set tap $net
+    }
+
+    # Move the sinks onto the last buffer
+    foreach entry $loads {
+        set load [lindex $entry 0]
+        $load disconnect
+        $load connect $tap
+        puts [format "Clock tree: %s/%s moved from %s to %s, %d buffers over %.1f um" \
+            [[$load getInst] getName] [[$load getMTerm] getName] [[lindex $entry 1] getName] [$tap getName] \
+            $steps [ord::dbu_to_microns $distance]]
+    }
+}
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners, then legalize
