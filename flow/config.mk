@@ -108,8 +108,10 @@ export POST_CTS_TCL           = flow/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
-# Global route: timing repair without the setup margin, which is judged after extraction
-export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+# Global route: timing repair without the setup margin, which is judged after extraction, then
+# delay cells at the hold endpoints that the repair leaves
+export PRE_GLOBAL_ROUTE_TCL  = flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/global_route_post.tcl
 
 # Detailed route: the router's stock 64 passes. DETAILED_ROUTE_END_ITERATION=1 on make's command
 # line stops after the first pass, for a quick layout whose violations are measured, not fixed.

@@ -26,7 +26,7 @@ flow_global_place_settings = GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN PLACE_DENS
     POST_GLOBAL_PLACE_SKIP_IO_TCL POST_GLOBAL_PLACE_TCL TPE_SCAN_CHAINS CELL_PAD_IN_SITES_GLOBAL_PLACEMENT
 flow_place_settings = CELL_PAD_IN_SITES_DETAIL_PLACEMENT SLEW_MARGIN CAP_MARGIN
 flow_cts_settings = PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING CTS_BUF_LIST
-flow_global_route_settings = PRE_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS
+flow_global_route_settings = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS
 flow_route_settings = DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION
 flow_final_settings = PRE_FINAL_REPORT_TCL
 flow_later_settings = $(flow_floorplan_settings) $(flow_global_place_settings) $(flow_place_settings) \
@@ -118,7 +118,7 @@ $(eval $(call flow_stage,cts,place,flow/cts.tcl flow/post_cts.tcl,\
     $(FLOW_RESULTS)/4_cts.odb,$(flow_clean_cts),do-cts))
 
 # Global routing with timing repair on its parasitics
-$(eval $(call flow_stage,global-route,cts,flow/global_route.tcl,\
+$(eval $(call flow_stage,global-route,cts,flow/global_route.tcl flow/global_route_post.tcl,\
     $(call flow_settings,$(flow_global_route_settings)),\
     $(FLOW_RESULTS)/5_1_grt.odb,$(flow_clean_global_route),do-5_1_grt))
 
@@ -129,7 +129,7 @@ $(eval $(call flow_stage,route,global-route,/dev/null,\
 
 # Threshold voltage swaps on the routed design's own extraction, which keep every wire. The stage
 # rewrites 5_route.odb from the router's 5_3_fillcell.odb and writes its SPEF last.
-$(eval $(call flow_stage,timing-eco,route,flow/timing_eco.tcl,true,\
+$(eval $(call flow_stage,timing-eco,route,flow/timing_eco.tcl flow/eco_route.tcl,true,\
     $(FLOW_RESULTS)/5_4_timing_eco.spef,$(flow_clean_timing_eco),\
     run RUN_SCRIPT=flow/timing_eco.tcl RUN_LOG_NAME_STEM=5_4_timing_eco))
 

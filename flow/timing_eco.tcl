@@ -71,6 +71,70 @@ if {[info exists ::env(TIMING_ECO_REPORT)]} {
     exit
 }
 
+# Count hold and slew misses with one of sign-off's modes in a session of its own, into a file
+if {[info exists ::env(TIMING_ECO_CHECK)]} {
+    lassign $::env(TIMING_ECO_CHECK) database spef mode result
+    source $::env(SCRIPTS_DIR)/read_liberty.tcl
+    read_db $database
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+    set ::clock_tree_built 1
+    source constraints/$mode.sdc
+    set hold [sta::format_time [sta::worst_slack_cmd min] 1]
+    set misses [sta::endpoint_violation_count min]
+    set slews [sta::max_slew_violation_count]
+    puts "Timing ECO: mode $mode, hold WNS $hold ps on $misses endpoints, $slews slew misses"
+    report_checks -path_delay min -group_path_count 5 -format end
+    set file [open $result w]
+    puts $file [list $mode $hold $misses $slews]
+    close $file
+    exit
+}
+
+# Repair hold and slew with new cells, legalize them and route the changed nets globally, in a
+# session of its own. The cells' new nets have estimated parasitics, the others extracted ones.
+if {[info exists ::env(TIMING_ECO_REPAIR)]} {
+    lassign $::env(TIMING_ECO_REPAIR) database spef output
+    source [file join [file dirname [info script]] eco_route.tcl]
+    load_timed $database $spef
+    set block [ord::get_db_block]
+    set record [eco_record $block]
+    set_dont_use $::env(DONT_USE_CELLS)
+    set setup_margin $::env(SETUP_SLACK_MARGIN)
+    remove_fillers
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+    # Repair hold first where the setup margin for the kit update stays, then wherever setup stays met
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+    report_eco_timing "after hold and slew repair, estimated on new nets"
+    eco_legalize $block $record
+    global_connect
+    puts "Timing ECO: wires of [eco_destroy_changed $block $record] nets destroyed for rerouting"
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_timing_eco_congestion.rpt
+    write_db $output
+    exit
+}
+
+# Route the changed nets in detail, place the fill cells again and write the database
+if {[info exists ::env(TIMING_ECO_ROUTE)]} {
+    lassign $::env(TIMING_ECO_ROUTE) database output
+    source [file join [file dirname [info script]] eco_route.tcl]
+    read_db $database
+    set block [ord::get_db_block]
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+    eco_detailed_route $block $::env(REPORTS_DIR)/5_4_timing_eco_drc.rpt $::env(LOG_DIR)/5_4_timing_eco*.log "Timing ECO"
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    write_db $output
+    exit
+}
+
 set start [clock seconds]
 set input $::env(RESULTS_DIR)/5_3_fillcell.odb
 set output $::env(RESULTS_DIR)/5_route.odb
@@ -131,7 +195,38 @@ foreach net $routed {
     }
 }
 puts "Timing ECO: [llength $routed] routed nets keep their wires"
-write_db $output
+set swapped_db $::env(RESULTS_DIR)/5_4_timing_eco_swapped.odb
+write_db $swapped_db
+
+# Count hold and slew misses on the swapped design with sign-off's own modes, which ask no extra
+# hold of the inputs
+set swapped_spef $::env(RESULTS_DIR)/5_4_timing_eco_swapped.spef
+puts "Timing ECO: extracting [file tail $swapped_db]"
+run_session TIMING_ECO_EXTRACT [list $swapped_db $swapped_spef]
+set misses 0
+foreach mode {func shift} {
+    set result $::env(RESULTS_DIR)/5_4_timing_eco_$mode.txt
+    file delete $result
+    run_session TIMING_ECO_CHECK [list $swapped_db $swapped_spef $mode $result]
+    set file [open $result]
+    lassign [read $file] checked_mode hold hold_misses slews
+    close $file
+    if {$checked_mode ne $mode || ![string is double -strict $hold] || ![string is integer -strict $slews]} {
+        error "Timing ECO: cannot read the check of mode $mode"
+    }
+    incr misses [expr {$hold_misses + $slews}]
+}
+
+# Repair the misses with new cells, which needs new wires, or keep the swapped design
+if {$misses > 0} {
+    puts "Timing ECO: $misses hold and slew misses, repairing with new cells"
+    set repaired_db $::env(RESULTS_DIR)/5_4_timing_eco_grt.odb
+    run_session TIMING_ECO_REPAIR [list $swapped_db $swapped_spef $repaired_db]
+    run_session TIMING_ECO_ROUTE [list $repaired_db $output]
+} else {
+    puts "Timing ECO: no hold or slew miss, the swapped design is the routed design"
+    file copy -force $swapped_db $output
+}
 
 # Report the slack on the written database's own extraction
 set eco_spef $::env(RESULTS_DIR)/5_4_timing_eco.spef
