@@ -215,6 +215,10 @@ ci_part = { echo "CI: $(1) started"; start=$$(date +%s); \
 # flow's stages once, after global placement is built.
 CI_MAKE_PROGRAM := $(MAKE)
 ci_make   = $(CI_MAKE_PROGRAM) --no-print-directory -j1
+# Skip the flow's timing reports in CI. They write only report files, and took about three minutes
+# of the floorplan and global placement. Given in the environment, the setting leaves the stages'
+# stamps as they are.
+ci_flow   = SKIP_REPORT_METRICS=1 $(ci_make)
 ci_power  = $(ci_make) check-power-sources check-power-sources-rejects POWER_DB=$(FLOW_RESULTS)/2_floorplan.odb
 ci_placed = $(CI_MAKE_PROGRAM) --no-print-directory -j4 --output-sync=target \
     check-flow check-floorplan check-floorplan-rejects early
@@ -230,9 +234,9 @@ ci:
 	@echo "CI: the parts run side by side, each with its log in $(CI_LOGS)"
 	@$(call ci_part,test,$(ci_make) test SIGNOFF_JOBS=6) & \
 	$(call ci_part,xcheck,$(ci_make) xcheck xcheck-rejects) & \
-	$(call ci_part,floorplan,$(ci_make) floorplan) && { \
+	$(call ci_part,floorplan,$(ci_flow) floorplan) && { \
 	    $(call ci_part,power-sources,$(ci_power)) & \
-	    $(call ci_part,global-place,$(ci_make) global-place) && \
+	    $(call ci_part,global-place,$(ci_flow) global-place) && \
 	    $(call ci_part,placed-checks,$(ci_placed)); \
 	}; \
 	wait

@@ -97,3 +97,30 @@ proc eco_detailed_route {block drc_report log_pattern label} {
         }
     }
 }
+
+# Put delay cells in front of every data pin whose hold slack stays under the margin, one a pass,
+# and return how many. The resizer judges a hold buffer by the setup slack of the whole driving net,
+# so an endpoint on a net that also feeds setup-critical logic keeps its miss (RSZ-0064).
+proc eco_hold_endpoints {margin delay_cell max_passes label} {
+    set inserted 0
+    for {set pass 1} {$pass <= $max_passes} {incr pass} {
+        set endpoints {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                          -slack_max $margin] {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin direction] eq "input"} {
+                dict set endpoints $pin [get_property $path slack]
+            }
+        }
+        if {[dict size $endpoints] == 0} {
+            break
+        }
+        puts "$label: pass $pass, [dict size $endpoints] hold endpoints under the margin, worst [tcl::mathfunc::min {*}[dict values $endpoints]] ps"
+        dict for {pin slack} $endpoints {
+            insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+                -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+            incr inserted
+        }
+    }
+    return $inserted
+}

@@ -111,6 +111,8 @@ if {[info exists ::env(TIMING_ECO_REPAIR)]} {
     # Repair hold first where the setup margin for the kit update stays, then wherever setup stays met
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin -verbose
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+    set delayed [eco_hold_endpoints $::env(HOLD_SLACK_MARGIN) BUFx2_ASAP7_75t_R 10 "Timing ECO"]
+    puts "Timing ECO: $delayed delay cells at hold endpoints"
     report_eco_timing "after hold and slew repair, estimated on new nets"
     eco_legalize $block $record
     global_connect
