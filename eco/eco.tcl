@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ECO_KIT)/replacements.tcl
+source [file join [file dirname [info script]] .. flow eco_route.tcl]
 
 set frozen_db $::env(ECO_FROZEN)/6_final.odb
 set kit_rc $::env(ECO_KIT)/setRC.tcl
@@ -161,44 +162,10 @@ if {[info exists ::env(ECO_REPORT)]} {
     exit
 }
 
-# Route the changed nets, fill and write the database in a session of its own. A pin without an
-# access point on an untouched net (DRT-1231) stops the router, so destroy that net's wires too and
-# route again.
+# Route the changed nets, fill and write the database in a session of its own
 if {[info exists ::env(ECO_ROUTE)]} {
     lassign $::env(ECO_ROUTE) database output
-    read_db $database
-    set block [ord::get_db_block]
-    source $::env(PLATFORM_DIR)/fastroute.tcl
-    set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1 \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-    for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route {*}$route_args} message]} {
-            break
-        }
-        # The error carries only its code, so read the pins from the stage's log
-        set pins {}
-        if {[string match "*DRT-1231*" $message]} {
-            foreach log [glob -nocomplain $::env(LOG_DIR)/6_eco*.log] {
-                set file [open $log]
-                lappend pins {*}[regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-                close $file
-            }
-        }
-        if {$attempt == 3 || [llength $pins] == 0} {
-            error "Kit ECO: detailed routing failed: $message"
-        }
-        foreach {whole pin} $pins {
-            set iterm [$block findITerm $pin]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-                puts "Kit ECO: DRT-1231 on $pin, destroying the wires of [[$iterm getNet] getName]"
-                odb::dbWire_destroy [[$iterm getNet] getWire]
-            }
-        }
-    }
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement
-    write_db $output
+    eco_route_database $database $output $::env(REPORTS_DIR)/6_eco_route_drc.rpt $::env(LOG_DIR)/6_eco*.log "Kit ECO"
     exit
 }
 
@@ -236,18 +203,8 @@ puts [exec grep -A12 -E "^Kit ECO|max_delay/setup group core_clk" $frozen_log]
 # Load the frozen design and record its cells, places and nets
 load_timed $frozen_db $frozen_spef
 set block [ord::get_db_block]
-set frozen {}
-foreach inst [$block getInsts] {
-    dict set frozen [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set frozen_nets {}
-foreach net [$block getNets] {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    dict set frozen_nets [$net getName] [lsort $pins]
-}
+set record [eco_record $block]
+set frozen [lindex $record 0]
 
 # Replace the banned cells and apply the chosen swaps, all by odb, which keeps the wires
 remove_fillers
@@ -280,55 +237,15 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set delayed [eco_hold_endpoints $::env(ECO_HOLD_MARGIN) BUFx2_ASAP7_75t_R 10 "Kit ECO"]
+puts "Kit ECO: $delayed delay cells at hold endpoints"
 report_eco_timing "after repair, estimated on changed nets"
 
-# Legalize only new and changed cells: hold every other cell in place
-set held {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $frozen $name] && [lindex [dict get $frozen $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Connect the new cells' supply pins
+# Legalize only new and changed cells, connect their supply pins and destroy the wires of every net
+# whose pins changed or moved
+eco_legalize $block $record
 global_connect
-
-# Destroy the wires of every net whose pins changed or moved
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-        continue
-    }
-    set pins {}
-    set moved 0
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set name [$inst getName]
-        lappend pins "$name/[[$iterm getMTerm] getName]"
-        if {![dict exists $frozen $name]} {
-            set moved 1
-            continue
-        }
-        lassign [dict get $frozen $name] master location orient
-        if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]
-            || [[[ord::get_db] findMaster $master] getWidth] != [[$inst getMaster] getWidth]} {
-            set moved 1
-        }
-    }
-    if {$moved || ![dict exists $frozen_nets [$net getName]] || [dict get $frozen_nets [$net getName]] ne [lsort $pins]} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
-puts "Kit ECO: wires of $rerouted nets destroyed for rerouting"
+puts "Kit ECO: wires of [eco_destroy_changed $block $record] nets destroyed for rerouting"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
 set routed_db $::env(RESULTS_DIR)/6_eco_grt.odb

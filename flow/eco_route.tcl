@@ -124,3 +124,15 @@ proc eco_hold_endpoints {margin delay_cell max_passes label} {
     }
     return $inserted
 }
+
+# Read a globally routed ECO database, route it in detail, place the fill cells again and write it
+proc eco_route_database {database output drc_report log_pattern label} {
+    read_db $database
+    set block [ord::get_db_block]
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+    eco_detailed_route $block $drc_report $log_pattern $label
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    write_db $output
+}

@@ -24,8 +24,8 @@ proc report_eco_timing {when} {
         [sta::max_slew_violation_count]]
 }
 
-# Load a database with its SPEF and the constraints
-proc load_timed {database spef} {
+# Load a database with its SPEF and the flow's constraints, or another mode's
+proc load_timed {database spef {sdc ""}} {
     source_env_var_if_exists PLATFORM_TCL
     source $::env(SCRIPTS_DIR)/read_liberty.tcl
     read_db $database
@@ -33,7 +33,7 @@ proc load_timed {database spef} {
     read_spef -corner slow $spef
     read_spef -corner fast $spef
     set ::clock_tree_built 1
-    source $::env(TPE_SDC)
+    source [expr {$sdc eq "" ? $::env(TPE_SDC) : $sdc}]
 }
 
 # Choose the swaps in a session of its own and write them to a file. Outside the global router's
@@ -74,13 +74,7 @@ if {[info exists ::env(TIMING_ECO_REPORT)]} {
 # Count hold and slew misses with one of sign-off's modes in a session of its own, into a file
 if {[info exists ::env(TIMING_ECO_CHECK)]} {
     lassign $::env(TIMING_ECO_CHECK) database spef mode result
-    source $::env(SCRIPTS_DIR)/read_liberty.tcl
-    read_db $database
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
-    set ::clock_tree_built 1
-    source constraints/$mode.sdc
+    load_timed $database $spef constraints/$mode.sdc
     set hold [sta::format_time [sta::worst_slack_cmd min] 1]
     set misses [sta::endpoint_violation_count min]
     set slews [sta::max_slew_violation_count]
@@ -126,14 +120,8 @@ if {[info exists ::env(TIMING_ECO_REPAIR)]} {
 if {[info exists ::env(TIMING_ECO_ROUTE)]} {
     lassign $::env(TIMING_ECO_ROUTE) database output
     source [file join [file dirname [info script]] eco_route.tcl]
-    read_db $database
-    set block [ord::get_db_block]
-    source $::env(PLATFORM_DIR)/fastroute.tcl
-    eco_detailed_route $block $::env(REPORTS_DIR)/5_4_timing_eco_drc.rpt $::env(LOG_DIR)/5_4_timing_eco*.log "Timing ECO"
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement
-    write_db $output
+    eco_route_database $database $output $::env(REPORTS_DIR)/5_4_timing_eco_drc.rpt \
+        $::env(LOG_DIR)/5_4_timing_eco*.log "Timing ECO"
     exit
 }
 
