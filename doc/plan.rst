@@ -519,6 +519,42 @@ the registers that feed its inputs, at the slow corner. The macros' 50 ps of
 hold then comes from the clock and not from buffers on every input, and
 their inputs and outputs keep over 500 ps of setup slack.
 
+A sink more than 80 um from its leaf buffer is moved to buffers of its own,
+placed at most 60 um apart on the way from the leaf's parent to the sink. The
+tree builder hangs the ring reset synchronizer, whose flops sit at the south
+edge beside ring_rst_n, on leaves of the ring_clk tree about 130 um to the
+north, and the long wire broke the 60 ps clock-pin slew limit at TT.
+
+
+Timing margins in the flow
+==========================
+
+The flow repairs setup with 25 ps of margin up to the clock tree, which is
+the slack that the kit update needs at SS. After global routing it repairs
+setup without margin, because the router's parasitics follow its detours and
+read some nets at twice their placed length. The timing ECO stage then swaps
+threshold voltages on the routed design's own extraction until setup has its
+25 ps again, which keeps every wire.
+
+Hold is repaired with 10 ps of margin at both corners, which leaves room for
+the top level's flat timing. The flow's own constraints ask input paths for
+25 ps more (a minimum input delay of −25 ps, in mode ``flow`` only). Their
+budgets count from the port registers' mean clock arrival, and extraction
+moved the registers clocked after the mean by up to 19.5 ps against the
+global route's estimate. After the repair on the global routes, a delay cell
+is placed in front of each endpoint pin that is still under the margin,
+because the resizer judges a hold buffer by the setup slack of the whole
+driving net and leaves an input such as atc_data, whose net also feeds the
+free-slot select, unrepaired.
+
+Slew repair aims 30% inside the kit's limits and capacitance repair 20%. An
+AO21x1 driving a clock gate enable over 91 um read 255 ps on the placement
+estimate and 322 ps after extraction, against 320 ps.
+
+The timing ECO stage counts hold and slew misses with sign-off's own modes on
+the extracted routed design. If any remain, it repairs them with new cells,
+legalizes only those, and routes the changed nets again.
+
 
 Sizing parameter
 ================

@@ -100,10 +100,14 @@ proc eco_detailed_route {block drc_report log_pattern label} {
 
 # Put delay cells in front of every data pin whose hold slack stays under the margin, one a pass,
 # and return how many. The resizer judges a hold buffer by the setup slack of the whole driving net,
-# so an endpoint on a net that also feeds setup-critical logic keeps its miss (RSZ-0064).
-proc eco_hold_endpoints {margin delay_cell max_passes label} {
+# so an endpoint on a net that also feeds setup-critical logic keeps its miss (RSZ-0064). The
+# command in update, if any, runs at the start of each pass.
+proc eco_hold_endpoints {margin delay_cell max_passes label {update ""}} {
     set inserted 0
     for {set pass 1} {$pass <= $max_passes} {incr pass} {
+        if {$update ne ""} {
+            uplevel #0 $update
+        }
         set endpoints {}
         foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
                           -slack_max $margin] {
