@@ -234,7 +234,7 @@ set_dont_use [concat $::env(DONT_USE_CELLS) [banned_masters]]
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set delayed [eco_hold_endpoints $::env(ECO_HOLD_MARGIN) BUFx2_ASAP7_75t_R 10 "Kit ECO"]
