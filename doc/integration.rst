@@ -15,12 +15,11 @@ Hyderabad-TPE implementation specification.
 .. note::
 
    The sign-off figures, the IR drop and the frozen set of views in this guide
-   are those of run close16 (RTL 2bc94b9, the frozen RTL with one proven
-   change, and the outline of e0643d4), the latest layout that a whole
-   sign-off run has judged. Pin spans, chain contents and mean clock arrivals
-   are still those of run gap16, which has the same outline and pin scripts.
-   The block is not signed off (see `Open items`_). A new sign-off run
-   replaces these figures.
+   are those of run close17 (RTL 2bc94b9, the frozen RTL with one proven
+   change, and the outline of e0643d4), which gave SIGNOFF PASS. Pin spans,
+   chain contents and mean clock arrivals are still those of run gap16, which
+   has the same outline and pin scripts. The kit update ECO is not signed off
+   yet (see `Open items`_).
 
 The block is built with INFLIGHT_ENTRIES = 16, so its ID register reads
 0x5450_0110.
@@ -331,7 +330,7 @@ sign-off limit is the whole 3% of each rail (21 mV), counted from the pads.
 
    * - Rail
      - Limit
-     - Block, run close16
+     - Block, run close17
      - Left for the top level
    * - VDD
      - 3% (21 mV)
@@ -498,23 +497,21 @@ Frozen design
    :widths: 30 70
 
    * - Item
-     - Set of run close16
+     - Set of run close17
    * - Database
-     - ``build/close16/results/asap7/tpe/base/6_final.odb`` and
+     - ``build/close17/results/asap7/tpe/base/6_final.odb`` and
        ``6_final.gds``, RTL 2bc94b9, outline of e0643d4, with the timing
-       ECO stage's 22 threshold voltage swaps
+       ECO stage's 26 threshold voltage swaps
    * - Command and folder
-     - ``make handoff FLOW_WORK=build/close16 HANDOFF_DB=...``, views in
-       ``build/close16/handoff``
+     - ``make handoff FLOW_WORK=build/close17 HANDOFF_DB=...``, views in
+       ``build/close17/handoff``
    * - Hand-off check
      - 18 checks of the job passed, none failed
 
 .. note::
 
-   close16 is not signed off (see `Open items`_). Its scan chain passes the
-   core reset synchronizer's first stage to the lockup latch, which the next
-   run's stitch avoids, so the frozen set will be built again from the run
-   that signs off.
+   close17 gave SIGNOFF PASS at level tpe. This is the frozen set that the
+   kit update ECO starts from.
 
 Kit-update ECO
 --------------
@@ -523,8 +520,8 @@ After sign-off the kit bans the smallest-drive SLVT cells and the 4-input AOI
 and OAI families, and raises wire capacitance by 10% on M1 to M3 and by 6% on
 M4 to M7. ``make eco`` applies this to the frozen routed database and writes
 ``results/asap7/tpe/eco/6_final.odb`` and its GDS. Its set of views is not
-built yet, because no ECO database has been routed (run kit16 stopped in
-detailed routing). The hand-off scripts take another database and GDS
+built yet, because no ECO database has been routed (the trials on gap16 and
+close16 stopped in detailed routing). The hand-off scripts take another database and GDS
 (HANDOFF_DB, HANDOFF_GDS) and other extraction rules (HANDOFF_RCX_RULES),
 which the ECO's parasitics need: the derived rules are in
 ``$(FLOW_WORK)/eco/kit/rcx_patterns.rules``.
@@ -536,10 +533,10 @@ Estimates
 The three memory types have typical-only views in the kit, so the figures
 that rest on them are estimates:
 
-* Static IR drop, 1.86% on VDD and 1.76% on VSS (run close16). The memories
+* Static IR drop, 1.86% on VDD and 1.76% on VSS (run close17). The memories
   enter at the powers that the specification gives them.
-* Power, 41.32 mW per engine at TT in mode func on the sustained workload
-  (run close16). The memories' part is only what their Liberty and the
+* Power, 41.35 mW per engine at TT in mode func on the sustained workload
+  (run close17). The memories' part is only what their Liberty and the
   specification's powers state, and the activity comes from a simulation
   without cell delays, so glitch power is left out.
 * Timing through the memories. The flow and sign-off derate the memories'
@@ -550,32 +547,26 @@ that rest on them are estimates:
 Open items
 ==========
 
-Run close16 leaves these sign-off items open, each listed with its figure in
-the sign-off configuration's pending list.
+The frozen block passes sign-off (run close17). These items stay open.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 40 34
+   :widths: 30 70
 
    * - Item
-     - Run close16
-     - Limit
-   * - Hold at FF and TT
-     - −9.5 ps at FF on 122 input paths into port registers, −1.2 ps at TT
-       on 3 scan inputs
-     - 0 ps
-   * - Clock-pin slew at TT
-     - 106.5 ps on the ring reset synchronizer's 3 flops
-     - 60 ps
-   * - Slew at SS
-     - 0.3249 ns on one net inside the block
-     - 0.32 ns
-   * - Crossings
-     - the scan lockup latch is fed by the core reset synchronizer's first
-       stage
-     - none
+     - State
+   * - Kit update ECO
+     - Not routed or signed off on the updated kit, so no ECO set of views
+       exists. The specification's job is done only when it signs off.
+   * - Setup margin for the kit update
+     - +24.2 ps at SS at sign-off, 0.8 ps under the 25 ps that the plan
+       keeps
+   * - Hold margin for flat timing
+     - +5.8 ps at FF inside the block, under the flow's 10 ps, which leaves
+       less room for the top level's flat timing
 
-Setup passes with +25.3 ps at SS, and routing, DRC, LVS, port register
-skew and IR drop pass. The instance count is held to the planned 65,655
+Every check of the whole sign-off run passes, among them setup, hold,
+slew, clock-pin slew, crossings, routing, DRC, LVS, port register skew and
+IR drop. The instance count is held to the planned 65,655
 within 10% (Hyderabad-TPE implementation specification, section Planned
 size), against the specification's estimate of about 50,000.

@@ -132,6 +132,36 @@ decap. Area is standard cells plus the six macros.
      - not run
      - not changed
      - 965 cells added, 87 resized beyond 8,105 banned instances replaced
+   * - kit16b (in `close17 <close17.rst>`_)
+     - close16's final database, kit update ECO of 4111be5
+     - detailed routing, stopped by the machine's memory limit in its first pass
+     - +2.8 estimated on changed nets (updated kit)
+     - 0
+     - +1.9 (estimated)
+     - not run
+     - not run
+     - not changed
+     - 7,693 banned instances replaced, 481 of them split
+   * - teco16 (in `close17 <close17.rst>`_)
+     - close16's routed database, timing ECO stage of 2e274bb
+     - the stage's detailed routing, stopped to free the machine
+     - +1.8 estimated on new nets
+     - 0
+     - +10.0 estimated (func −9.5 and shift −0.8 on the extraction before repair)
+     - not run
+     - not run
+     - not changed
+     - 15 hold buffers, 2 slew buffers, 1 resized
+   * - `close17 <close17.rst>`_
+     - 2bc94b9, with the flow fixes of 9dedc8f, 2e274bb and 87af0a6
+     - GDS and a whole sign-off run, SIGNOFF PASS
+     - +24.2 at sign-off (+1.2 on the global routes, −24.2 routed before the timing ECO's 26 swaps)
+     - 0
+     - +5.8 (fast corner, sign-off)
+     - 0
+     - 0 by the router; deck markers only in a stock block's classes
+     - 15,592 (9,638 cells, 5,954 macros)
+     - 66,006 after routing (sign-off's placed cells)
    * - CI flow run
      - d139ac9, INFLIGHT_ENTRIES 16
      - global placement

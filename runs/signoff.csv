@@ -4,16 +4,16 @@ tpe,bench_cycles,22342
 tpe,bench_desc_per_kcycle,1000
 tpe,bench_req_per_kcycle,1000
 tpe,bench_split_desc_per_kcycle,1000
-tpe,cell_area_um2,9595.49
+tpe,cell_area_um2,9638.15
 tpe,core_area_um2,27757.4
 tpe,die_area_um2,29228.1
 tpe,excepted_endpoints,10886
 tpe,exceptions,16
-tpe,hold_slack_ns,-0.009509
+tpe,hold_slack_ns,0.005825
 tpe,max_delays_ns,16.25
 tpe,period_ns,1.25
-tpe,power_mw,41.3218
-tpe,setup_slack_ns,0.025281
+tpe,power_mw,41.3526
+tpe,setup_slack_ns,0.02421
 tpe,synth_cells,59223
 tpe,timed_endpoints,44971
-tpe,wire_length_um,649637
+tpe,wire_length_um,652394
