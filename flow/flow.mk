@@ -93,18 +93,23 @@ $(eval $(call flow_stage,netlist,,$(flow_rtl),\
 $(eval $(call flow_stage,synth,netlist,$(flow_sdc),true,\
     $(FLOW_RESULTS)/1_synth.odb,$(flow_clean_synth),do-1_synth))
 
-# Floorplan: outline, scan flops, pins, macros, reserved tracks and power grid
+# Floorplan: outline, scan flops, pins, macros, reserved tracks and power grid. The macro, tap cell
+# and power grid steps share one session, which reads the libraries once.
 $(eval $(call flow_stage,floorplan,synth,flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl \
-    flow/macros.tcl flow/reserved_tracks.tcl flow/pdn.tcl,\
+    flow/floorplan_steps.tcl flow/macros.tcl flow/reserved_tracks.tcl flow/pdn.tcl,\
     $(call flow_settings,$(flow_floorplan_settings)); \
     echo '$(call flow_effective,TPE_CORE_WIDTH TPE_CORE_HEIGHT)',\
-    $(FLOW_RESULTS)/2_floorplan.odb,$(flow_clean_floorplan),do-floorplan))
+    $(FLOW_RESULTS)/2_floorplan.odb,$(flow_clean_floorplan),\
+    do-2_1_floorplan run RUN_SCRIPT=flow/floorplan_steps.tcl RUN_LOG_NAME_STEM=2_4_floorplan_steps \
+    do-2_floorplan do-2_floorplan.sdc))
 
-# Global placement, with the chains stitched after its first pass
-$(eval $(call flow_stage,global-place,floorplan,flow/scan_stitch.tcl flow/global_place.tcl,\
+# Global placement, with the chains stitched after its first pass. The first pass and the pin
+# placement share one session. The timing-driven pass keeps a session of its own, because in the
+# same session as the first two it gives a different placement.
+$(eval $(call flow_stage,global-place,floorplan,flow/place_steps.tcl flow/scan_stitch.tcl flow/global_place.tcl,\
     $(call flow_settings,$(flow_global_place_settings)),\
     $(FLOW_RESULTS)/3_3_place_gp.odb,$(flow_clean_global),\
-    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
+    run RUN_SCRIPT=flow/place_steps.tcl RUN_LOG_NAME_STEM=3_2_place_steps do-3_3_place_gp))
 
 # Repair and detailed placement
 $(eval $(call flow_stage,place,global-place,/dev/null,\
