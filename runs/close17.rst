@@ -280,8 +280,10 @@ sign-off's own modes on its extraction and repaired them:
 
 The check counted 127 hold misses where sign-off had counted 122. Hold repair
 took setup from +25.3 ps to +1.8 ps on these estimates, so the stage now
-repairs hold with the 25 ps setup margin first and without it second. The
-session was stopped in its detailed routing to free memory for this run.
+repairs hold with the 25 ps setup margin first and without it second. Hold
+repair counted 557 endpoints because the flow's constraints ask the inputs
+for 25 ps more. The session was stopped in its detailed routing to free
+memory for this run.
 
 The kit update ECO of 4111be5 (kit16b) ran on close16's final database:
 
@@ -299,6 +301,6 @@ The updated capacitance alone takes close16's setup from +25.3 ps to
 nets as they were, so the ECO now repairs slew and capacitance 10% inside
 the limits, as the timing ECO stage does. The router's first pass grew to
 22.8 GB on 5 threads, and with teco16's router beside it the machine ran out
-of memory, which stopped the session 45 minutes into that pass. An ECO's
+of memory. The kernel ended the session 45 minutes into that pass. An ECO's
 detailed routing needs about as much memory as a full one, so it must run
 alone.
