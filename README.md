@@ -58,7 +58,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs these parts side by side, each with its own log in build/ci: `signoff run signoff/tpe.toml --only lock,design,bench,mutants,coverage` on 6 cores, the four-state reset check (`make xcheck xcheck-rejects`), and the flow through global placement. The IR source comparison (`make check-power-sources check-power-sources-rejects`) runs on the floorplan while global placement runs. After placement, the flow and floorplan checks (`make check-flow check-floorplan check-floorplan-rejects`) and `signoff run --early` on the placed database run together. At the end the logs are printed in a fixed order, followed by each part's result and time. `make test` runs the sign-off part alone, on `SIGNOFF_JOBS` cores if you set it. On a clean clone of 873394a with an empty HOME and no other job on the machine, CI passed in 23 min 6 s (floorplan 9 min 16 s, global placement 11 min 21 s, placed checks 2 min 29 s in sequence; the sign-off part, 6 min 16 s, runs beside them). Since 87af0a6 CI passes `SKIP_REPORT_METRICS=1` to the flow's parts in the environment, which leaves their results and stamps as they are and skips the flow's timing reports: measured alone on close16's databases, these took 54 s of the floorplan and 121 s of global placement. A whole CI run has not been timed since, so whether it now meets the aim of 20 minutes is not measured.
+It runs these parts side by side, each with its own log in build/ci: `signoff run signoff/tpe.toml --only lock,design,bench,mutants,coverage` on 6 cores, the four-state reset check (`make xcheck xcheck-rejects`), and the flow through global placement. The IR source comparison (`make check-power-sources check-power-sources-rejects`) runs on the floorplan while global placement runs. After placement, the flow and floorplan checks (`make check-flow check-floorplan check-floorplan-rejects`) and `signoff run --early` on the placed database run together. At the end the logs are printed in a fixed order, followed by each part's result and time. `make test` runs the sign-off part alone, on `SIGNOFF_JOBS` cores if you set it. CI passes `SKIP_REPORT_METRICS=1` to the flow's parts in the environment, which skips the flow's timing reports and leaves results and stamps as they are, and the flow runs the floorplan's macro, tap cell and grid steps in one session and the first placement with pin placement in another. On a clean clone of ce7166c with an empty HOME and no other job on the machine, CI passed in 16 min 58 s (floorplan 6 min 44 s, global placement 7 min 52 s, placed checks 2 min 22 s in sequence; the sign-off part, 6 min 6 s, runs beside them), within the aim of 20 minutes. Before these changes a clean clone of 873394a took 23 min 6 s.
 
 `make signoff-frozen` builds the level to GDS and runs `signoff run --record` and the project's own checks on the final database; `make signoff` does that and then the kit update ECO (`make eco`, `make signoff-eco`, `make check-eco`); `make handoff` writes the views for the top level. Flow stages are targets of their own (`make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make timing-eco`, `make final`), each redone only when the content of its inputs changes, and `FLOW_WORK` names the build folder. The recorded runs use `NUM_CORES=8`, except detailed routing and later stages of gap16 and close16, which used `NUM_CORES=10`, and of close17, which used `NUM_CORES=14`; use the same count to repeat them. Pass SIGNOFF_JOBS in the environment, not on make's command line, where it would count as a flow setting. Other targets: `make lint`, `make check-cells`, `make scan-shift`, `make update-power-sources` (writes the IR sources for a new floorplan into the sign-off configuration), and `make help`.
 
