@@ -7,7 +7,7 @@ ECO_WORK          ?= $(FLOW_WORK)/eco
 ECO_KIT            = $(ECO_WORK)/kit
 ECO_RESULTS        = $(FLOW_WORK)/results/asap7/tpe/eco
 ECO_SETUP_MARGIN  ?= 10
-ECO_HOLD_MARGIN   ?= 0
+ECO_HOLD_MARGIN   ?= 10
 ECO_LIMIT_PERCENT := 10
 
 # The flow's threshold flavours and excluded cells, as flow/config.mk sets them
