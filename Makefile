@@ -37,7 +37,7 @@ help:
 	@echo "make handoff       the hand-off views of the final block in build/flow/handoff"
 	@echo "make ci            what .ci/run runs, in parts side by side with their logs in build/ci"
 	@echo "make signoff-frozen  the frozen level to GDS, its sign-off and the project's own checks"
-	@echo "make signoff       signoff-frozen, then the kit update ECO, its sign-off and make check-eco"
+	@echo "make signoff       signoff-frozen, then signoff-eco on the kit update ECO of its database"
 	@$(MAKE) --no-print-directory eco-help
 
 # Lint the RTL with the macro and clock gate models
@@ -301,5 +301,4 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-frozen || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory check-eco || status=1; \
 	exit $$status

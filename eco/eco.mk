@@ -25,7 +25,8 @@ eco-help:
 	@echo "make eco-route     detailed routing, fill and GDS again from the ECO's global route"
 	@echo "make check-eco     banned instances and changed cells of the ECO against the frozen design"
 	@echo "make check-eco-rejects  the ECO check on a copy with a banned cell and one with too many changes"
-	@echo "make signoff-eco   sign-off of the ECO database on the updated kit"
+	@echo "make signoff-eco   sign-off of the ECO database on the updated kit and the own checks on it"
+	@echo "make handoff-eco   the hand-off views of the ECO database in the ECO's folder"
 
 # Derive the updated kit from the installed platform and count the banned cells in the frozen netlist
 .PHONY: eco-kit
@@ -35,9 +36,31 @@ eco-kit: $(if $(ECO_FROZEN),,final)
 	    --netlist $(ECO_FROZEN_RESULTS)/6_final.v --flow-vt "$(eco_flow_vt)" --dont-use "$(eco_dont_use)" \
 	    | tee $(ECO_KIT)/derive.log
 
-# Replace the banned cells, repair on the updated kit, route, fill, then the final report and GDS
+# Inputs of the ECO: the frozen database, the updated kit, the scripts, the flow's settings and
+# constraints, and the margins. Only the hashes are kept, so that the stamp does not depend on
+# where the build folder is.
+eco_stamp = { sha256sum $(ECO_FROZEN_RESULTS)/6_final.odb $(ECO_KIT)/banned_cells.txt $(ECO_KIT)/replacements.tcl \
+    $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules eco/eco.tcl flow/eco_route.tcl $(FLOW_CONFIG) $(flow_sdc) \
+    | cut -d' ' -f1; echo 'margins $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)'; } | sha256sum
+
+# Run the ECO again only when one of its inputs has changed
 .PHONY: eco
 eco: eco-kit
+	@mkdir -p $(FLOW_STAMPS)
+	@$(eco_stamp) > $(FLOW_STAMPS)/eco.next
+	@if test -f $(ECO_RESULTS)/6_final.gds && cmp -s $(FLOW_STAMPS)/eco.next $(FLOW_STAMPS)/eco.sha256; then \
+	    echo "ECO: up to date"; \
+	    rm $(FLOW_STAMPS)/eco.next; \
+	else \
+	    echo "ECO: new inputs, running the ECO again"; \
+	    rm -f $(FLOW_STAMPS)/eco.sha256 && \
+	    $(MAKE) --no-print-directory eco-run && \
+	    mv $(FLOW_STAMPS)/eco.next $(FLOW_STAMPS)/eco.sha256; \
+	fi
+
+# Replace the banned cells, repair on the updated kit, route, fill, then the final report and GDS
+.PHONY: eco-run
+eco-run: eco-kit
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	$(eco_flow_make) run RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_eco
@@ -52,6 +75,8 @@ eco-route:
 	cp $(ECO_FROZEN_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_FROZEN_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(eco_flow_make) do-6_report do-gds
+	mkdir -p $(FLOW_STAMPS)
+	$(eco_stamp) > $(FLOW_STAMPS)/eco.sha256
 
 # Compare the ECO database, or ECO_DB, with the frozen one
 eco_check = ECO_FROZEN_DB=$(ECO_FROZEN_RESULTS)/6_final.odb ECO_DB=$(1) ECO_BANNED=$(ECO_KIT)/banned_cells.txt \
@@ -84,8 +109,25 @@ check-eco-rejects: $(if $(ECO_DB),,eco)
 	grep -q '^FAIL changed' $(ECO_WORK)/cases/eco_many_changes.log
 	! grep -q '^exit status 0$$' $(ECO_WORK)/cases/eco_many_changes.log
 
-# Sign off the ECO database on the updated kit
+# Sign off the ECO database on the updated kit, then run the project's own checks on it. Each own
+# check runs even when another fails, and make fails at the end if any did.
+eco_db = $(ECO_RESULTS)/6_final.odb
 .PHONY: signoff-eco
 signoff-eco: $(if $(ECO_FROZEN),eco-kit,eco)
+	status=0; \
 	signoff run signoff/tpe_eco.toml -D frozen=$(ECO_FROZEN_RESULTS) -D eco=$(ECO_RESULTS) -D kit=$(ECO_KIT) \
-	    $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out build/signoff/tpe_eco --record
+	    $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out build/signoff/tpe_eco --record || status=1; \
+	$(MAKE) --no-print-directory check-eco ECO_DB=$(eco_db) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(eco_db) \
+	    FLOORPLAN_SYNTH_DB=$(ECO_FROZEN_RESULTS)/1_synth.odb || status=1; \
+	$(MAKE) --no-print-directory check-cells CELLS_DB=$(eco_db) || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(eco_db) || status=1; \
+	$(MAKE) --no-print-directory check-power-sources POWER_DB=$(eco_db) POWER_CONFIG=signoff/tpe_eco.toml || status=1; \
+	exit $$status
+
+# Hand-off views of the ECO database, with its parasitics extracted by the updated kit's rules
+.PHONY: handoff-eco
+handoff-eco: $(if $(ECO_FROZEN),eco-kit,eco)
+	$(MAKE) --no-print-directory handoff HANDOFF_DB=$(eco_db) HANDOFF_GDS=$(ECO_RESULTS)/6_final.gds \
+	    HANDOFF_DIR=$(ECO_WORK)/handoff HANDOFF_WORK=$(ECO_WORK)/handoff_work \
+	    HANDOFF_RCX_RULES=$(abspath $(ECO_KIT))/rcx_patterns.rules

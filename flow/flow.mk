@@ -156,7 +156,8 @@ check-flow: global-place
 # Hold the placed design, or FLOORPLAN_DB if given, and the flow's settings to the floorplan and scan targets
 .PHONY: check-floorplan
 check-floorplan: $(if $(FLOORPLAN_DB),,global-place)
-	FLOW_DB=$(or $(FLOORPLAN_DB),$(FLOW_RESULTS)/3_3_place_gp.odb) FLOW_SYNTH_DB=$(FLOW_RESULTS)/1_synth.odb \
+	FLOW_DB=$(or $(FLOORPLAN_DB),$(FLOW_RESULTS)/3_3_place_gp.odb) \
+	    FLOW_SYNTH_DB=$(or $(FLOORPLAN_SYNTH_DB),$(FLOW_RESULTS)/1_synth.odb) \
 	    openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Build the placed design with bank 0 turned to R0, and require the floorplan check to reject it
