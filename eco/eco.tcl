@@ -241,12 +241,22 @@ set delayed [eco_hold_endpoints $::env(ECO_HOLD_MARGIN) BUFx2_ASAP7_75t_R 10 "Ki
 puts "Kit ECO: $delayed delay cells at hold endpoints"
 report_eco_timing "after repair, estimated on changed nets"
 
-# Legalize only new and changed cells, connect their supply pins and destroy the wires of every net
-# whose pins changed or moved
+# Legalize only new and changed cells and connect their supply pins
 eco_legalize $block $record
 global_connect
-puts "Kit ECO: wires of [eco_destroy_changed $block $record] nets destroyed for rerouting"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+
+# Destroy every signal wire and route the whole design on the global routes. Routed incrementally,
+# the router twice found no access point on a pin of an unchanged net that a late pass had ripped up
+# (DRT-1231), and each time the route began again from its first pass.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "Kit ECO: wires of $destroyed nets destroyed for a full detailed route"
 
 set routed_db $::env(RESULTS_DIR)/6_eco_grt.odb
 write_db $routed_db
