@@ -519,13 +519,15 @@ Kit-update ECO
 After sign-off the kit bans the smallest-drive SLVT cells and the 4-input AOI
 and OAI families, and raises wire capacitance by 10% on M1 to M3 and by 6% on
 M4 to M7. ``make eco`` applies this to the frozen routed database and writes
-``results/asap7/tpe/eco/6_final.odb`` and its GDS. Its set of views is not
-built yet, because no ECO database has been routed (the trials on gap16 and
-close16 stopped in detailed routing). The hand-off scripts take another database and GDS
-(HANDOFF_DB, HANDOFF_GDS) and other extraction rules (HANDOFF_RCX_RULES),
-which the ECO's parasitics need: the derived rules are in
-``$(FLOW_WORK)/eco/kit/rcx_patterns.rules``.
-
+``results/asap7/tpe/eco/6_final.odb`` and its GDS, and ``make handoff-eco``
+writes the ECO's set of views into ``$(FLOW_WORK)/eco/handoff``, with
+parasitics extracted by the derived rules in
+``$(FLOW_WORK)/eco/kit/rcx_patterns.rules``. No ECO set exists yet, because
+no ECO database has been routed. The last attempt, run kit17 on close17's
+database, replaced the 7,695 banned instances (481 of them as two cells
+each) and added 88 buffers, but its detailed routing did not finish. The
+ports, pins, outline, clock tree and supply layers of an ECO database stay
+those of the frozen one, which the ECO's sign-off checks.
 
 Estimates
 =========
@@ -557,7 +559,8 @@ The frozen block passes sign-off (run close17). These items stay open.
      - State
    * - Kit update ECO
      - Not routed or signed off on the updated kit, so no ECO set of views
-       exists. The specification's job is done only when it signs off.
+       exists (run kit17 stopped in detailed routing). The specification's
+       job is done only when it signs off.
    * - Setup margin for the kit update
      - +24.2 ps at SS at sign-off, 0.8 ps under the 25 ps that the plan
        keeps

@@ -796,6 +796,17 @@ placement room near its logic, so that the ECO absorbs the update with few
 changes. The ECO may change at most 10% of the frozen instances beyond the
 banned ones.
 
+The ECO swaps each banned SLVT cell for its LVT twin, which has the same
+layout, and splits each banned AOI or OAI cell into two allowed cells. It
+then swaps threshold voltages and repairs setup with 10 ps of margin, and
+hold with the flow's 10 ps, on the derived RC. The new cells are legalized
+with every other cell held in place. Every signal net is then routed again
+in detail on the ECO's global routes. Routing only the changed nets stopped
+twice in run kit17 on a pin of an unchanged net without an access point
+(DRT-1231), and the router began again from its first pass each time. The
+timing ECO stage of the frozen flow still routes only its changed nets, and
+the same stop can reach it if it adds cells.
+
 
 RTL freeze
 ==========

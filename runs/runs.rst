@@ -162,6 +162,26 @@ decap. Area is standard cells plus the six macros.
      - 0 by the router; deck markers only in a stock block's classes
      - 15,592 (9,638 cells, 5,954 macros)
      - 66,006 after routing (sign-off's placed cells)
+   * - `clean18 <clean18.rst>`_
+     - 2bc94b9 from a clean clone of f385583, build folder empty
+     - global routing (stopped there to leave the memory to kit17)
+     - as close17 (databases equal)
+     - as close17
+     - as close17
+     - 0
+     - not run
+     - as close17
+     - as close17
+   * - `kit17 <kit17.rst>`_
+     - close17's final database, kit update ECO of f385583
+     - detailed routing, stopped in its third attempt after two DRT-1231 stops
+     - +10.1 estimated on changed nets (updated kit)
+     - 0
+     - +10.0 (estimated)
+     - not run
+     - 2,619 by the router after pass 1 of attempt 2
+     - not changed
+     - 7,695 banned instances replaced, 481 of them split; 88 buffers added, 94 resized
    * - CI flow run
      - d139ac9, INFLIGHT_ENTRIES 16
      - global placement
