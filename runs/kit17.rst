@@ -135,7 +135,14 @@ does, so that no pin is reached for the first time in a late pass. On
 kit17's global routes 66,564 of the 66,758 signal nets have guides. The 194
 without are the split cells' internal nets, which the incremental route also
 routed without guides. close17's full route took 2 h 4 min on 14 threads,
-about what one incremental attempt took here on 8. This form has not run.
+about what one incremental attempt took here on 8.
+
+The new form ran once on close17 (``make eco`` at ace867f, 14 threads) as
+far as the first pass of its detailed routing. Every figure up to the repair
+equalled kit17's, 65,064 signal nets lost their wires, and the router read
+732,646 guides and reached half of its first pass in 9 min 19 s at 19.6 GB.
+It was stopped there so that the session could end between runs, so this
+form has not yet routed a database.
 
 Not done
 ========

@@ -10,7 +10,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc
 
 The frozen design is **signed off**: run [close17](runs/close17.rst) gave SIGNOFF PASS at level tpe in one whole `signoff run` in both modes at SS, TT and FF (`make signoff-frozen`), and the project's own checks passed on its final database. A later run of sign-off's release bars on the same database (`signoff run --release`) also passed, with its figures equal to those recorded ([clean18](runs/clean18.rst)). The RTL is frozen at 9905b2f with INFLIGHT_ENTRIES 16 and the outline of e0643d4 (die 139.590 x 209.385 um), with one change since, 2bc94b9, which rewrites the window clock gates' enables and is proven equal to the frozen RTL (`make freeze-equiv`). close17 took that RTL with flow fixes for close16's four misses (hold on input paths, one slew net, clock-pin slew at the ring reset synchronizer, and a scan chain that passed a synchronizer's first stage to the lockup latch) to GDS.
 
-The **kit update ECO is not signed off**, so the specification's job is not done and release 1.0 is not made. Run [kit17](runs/kit17.rst) replaced close17's 7,695 banned instances and repaired the updated kit's capacitance on the flow's estimates, but its incremental detailed routing stopped twice on a pin without an access point and was stopped in its third attempt. The ECO now routes the whole design in detail (ace867f), which has not run yet.
+The **kit update ECO is not signed off**, so the specification's job is not done and release 1.0 is not made. Run [kit17](runs/kit17.rst) replaced close17's 7,695 banned instances and repaired the updated kit's capacitance on the flow's estimates, but its incremental detailed routing stopped twice on a pin without an access point and was stopped in its third attempt. The ECO now routes the whole design in detail (ace867f), which has not yet routed a database.
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
@@ -47,7 +47,7 @@ The **kit update ECO is not signed off**, so the specification's job is not done
 Closed: the frozen RTL at INFLIGHT_ENTRIES 16 and its one proven change, the reference model and the bench (every run passes on the RTL and on the synthesized and final netlists, with coverage and mutants above their bars and the ERR_BEAT bound after a ring's disable checked, review row R18), equivalence of the final netlist, constraints for modes func and shift, and the whole frozen level to GDS with SIGNOFF PASS (run close17). The hand-off views are built on close17's final database (`make handoff`, all 18 of its checks pass). The project's own checks pass on close17's final database: the four-state reset run (`make xcheck`), the freeze proof (`make freeze-equiv`), the floorplan and scan targets with the reserved M7 tracks (`make check-floorplan`), the instance count against the planned size and the SLVT share (`make check-cells`), the scan shift through every chain (`make scan-shift`) and the IR sources (`make check-power-sources`). Each own check is seen to fail on a bad input by its `-rejects` target.
 
 Open:
-- The kit update ECO has not been routed, signed off or handed off, and release 1.0 is not made. kit17 ran on close17's final database up to detailed routing. The router twice stopped on a pin of an unchanged net that had no access point (DRT-1231), and each retry began again from its first pass, so the run was stopped after about four hours of routing. The ECO now destroys every signal wire after its global route and routes the whole design in detail (ace867f), which has not run. The specification's job is done only when the ECO database signs off on the updated kit.
+- The kit update ECO has not been routed, signed off or handed off, and release 1.0 is not made. kit17 ran on close17's final database up to detailed routing. The router twice stopped on a pin of an unchanged net that had no access point (DRT-1231), and each retry began again from its first pass, so the run was stopped after about four hours of routing. The ECO now destroys every signal wire after its global route and routes the whole design in detail (ace867f). That form reached half of the router's first pass in 9 minutes on 14 threads and was stopped there, at the end of the session, so it has not routed a database yet. The specification's job is done only when the ECO database signs off on the updated kit.
 - Setup at SS is 24.2 ps at sign-off, 0.8 ps under the 25 ps that the plan keeps for the kit update. On close17 the updated capacitance alone took setup from +25.3 to +4.9 ps on the flow's extraction.
 - Hold at FF is 5.8 ps, under the flow's 10 ps margin, on a scan input inside the ring scheduler. The flow met the margin on the global routes' estimates only.
 - `make signoff` has not run whole from a clean checkout. A clean clone with an empty build folder ([clean18](runs/clean18.rst)) rebuilt every database up to global routing byte for byte equal to close17's, in 70 minutes, and was stopped there to leave the memory to kit17's router. By close17's and kit17's stage times, the whole command needs about 4 h 50 min for the frozen level with its sign-off and about 3 h 45 min more for the ECO with its full detailed route and sign-off, which is longer than one working session on this machine.
