@@ -23,6 +23,7 @@ eco-help:
 	@echo "make eco-kit       banned cells, RC table and extraction rules of the kit update (ECO_KIT)"
 	@echo "make eco           the kit update ECO on the frozen routed design, to GDS (ECO_FROZEN)"
 	@echo "make eco-route     detailed routing, fill and GDS again from the ECO's global route"
+	@echo "make eco-timing    setup repair by threshold voltage swaps and GDS again on the routed ECO"
 	@echo "make check-eco     banned instances and changed cells of the ECO against the frozen design"
 	@echo "make check-eco-rejects  the ECO check on a copy with a banned cell and one with too many changes"
 	@echo "make signoff-eco   sign-off of the ECO database on the updated kit and the own checks on it"
@@ -70,8 +71,15 @@ eco-run: eco-kit
 # Route, fill and finish again from the ECO's global route, after a routing session stopped
 .PHONY: eco-route
 eco-route:
-	ECO_ROUTE="$(ECO_RESULTS)/6_eco_grt.odb $(ECO_RESULTS)/6_1_fill.odb" \
+	ECO_ROUTE="$(ECO_RESULTS)/6_eco_grt.odb $(ECO_RESULTS)/6_eco_routed.odb" \
 	    $(eco_flow_make) run RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_eco_route
+	$(MAKE) --no-print-directory eco-timing
+
+# Repair setup on the routed ECO by threshold voltage swaps and finish again, after a stop there
+.PHONY: eco-timing
+eco-timing:
+	ECO_TIMING="$(ECO_RESULTS)/6_eco_routed.odb $(ECO_RESULTS)/6_1_fill.odb" \
+	    $(eco_flow_make) run RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_eco_timing
 	cp $(ECO_FROZEN_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_FROZEN_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(eco_flow_make) do-6_report do-gds

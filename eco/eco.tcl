@@ -31,8 +31,8 @@ proc report_eco_timing {when} {
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# Load a database with the updated kit's RC, its SPEF and the constraints
-proc load_timed {database spef} {
+# Load a database with the updated kit's RC, its SPEF and the flow's constraints, or another mode's
+proc load_timed {database spef {sdc ""}} {
     source_env_var_if_exists PLATFORM_TCL
     source $::env(SCRIPTS_DIR)/read_liberty.tcl
     read_db $database
@@ -40,7 +40,7 @@ proc load_timed {database spef} {
     read_spef -corner slow $spef
     read_spef -corner fast $spef
     set ::clock_tree_built 1
-    source $::env(TPE_SDC)
+    source [expr {$sdc eq "" ? $::env(TPE_SDC) : $sdc}]
 }
 
 # Read the banned cells
@@ -124,14 +124,20 @@ proc split_instance {block inst replacement} {
     return $name
 }
 
-# Choose threshold voltage swaps in a session of its own and write them to a file. The resizer's swap
-# crashes outside the global router's incremental mode, and inside it removes the wires of the cell's
-# nets, so this session's database is thrown away and the swaps are applied by odb.
+# Choose threshold voltage swaps in a session of its own and write them to a file, on the frozen
+# design with the banned cells replaced or on a routed ECO database. The resizer's swap crashes
+# outside the global router's incremental mode, and inside it removes the wires of the cell's nets,
+# so this session's database is thrown away and the swaps are applied by odb.
 if {[info exists ::env(ECO_CHOOSE)]} {
-    lassign $::env(ECO_CHOOSE) spef swaps
-    load_timed $frozen_db $spef
-    apply_kit
-    report_eco_timing "banned cells replaced"
+    lassign $::env(ECO_CHOOSE) spef swaps database
+    if {$database eq ""} {
+        load_timed $frozen_db $spef
+        apply_kit
+        report_eco_timing "banned cells replaced"
+    } else {
+        load_timed $database $spef
+        report_eco_timing "routed"
+    }
     set block [ord::get_db_block]
     set masters {}
     foreach inst [$block getInsts] {
@@ -162,6 +168,22 @@ if {[info exists ::env(ECO_REPORT)]} {
     exit
 }
 
+# Count hold and slew misses with one of sign-off's modes in a session of its own, into a file
+if {[info exists ::env(ECO_CHECK)]} {
+    lassign $::env(ECO_CHECK) database spef mode result
+    load_timed $database $spef constraints/$mode.sdc
+    set hold [sta::format_time [sta::worst_slack_cmd min] 1]
+    set misses [sta::endpoint_violation_count min]
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    puts "Kit ECO: mode $mode, hold WNS $hold ps on $misses endpoints, $slews slew and $caps capacitance misses"
+    report_checks -path_delay min -group_path_count 5 -format end
+    set file [open $result w]
+    puts $file [list $mode $hold $misses [expr {$slews + $caps}]]
+    close $file
+    exit
+}
+
 # Route the changed nets, fill and write the database in a session of its own
 if {[info exists ::env(ECO_ROUTE)]} {
     lassign $::env(ECO_ROUTE) database output
@@ -177,6 +199,85 @@ proc run_session {variable value} {
     set ::env($variable) $value
     exec {*}$::env(OPENROAD_CMD) -no_splash [info script] >@ stdout 2>@ stderr
     unset ::env($variable)
+}
+
+# Repair setup on the routed ECO by threshold voltage swaps alone, which keep every wire: every
+# flavour of an ASAP7 cell has the same footprint and pins. Hold and slew are then counted in
+# sign-off's modes, and a miss stops the stage, because its repair would need new wires.
+if {[info exists ::env(ECO_TIMING)]} {
+    lassign $::env(ECO_TIMING) input output
+    set routed_spef $::env(RESULTS_DIR)/6_eco_routed.spef
+    set swaps $::env(RESULTS_DIR)/6_eco_routed_swaps.txt
+    puts "Kit ECO: extracting [file tail $input]"
+    run_session ECO_EXTRACT [list $input $routed_spef]
+    run_session ECO_CHOOSE [list $routed_spef $swaps $input]
+
+    # Apply the swaps by odb, with no timing tool loaded
+    read_db $input
+    set block [ord::get_db_block]
+    set banned [banned_masters]
+    set routed {}
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            lappend routed $net
+        }
+    }
+    set file [open $swaps]
+    set swapped 0
+    foreach line [split [string trim [read $file]] "\n"] {
+        if {$line eq ""} {
+            continue
+        }
+        lassign $line name master_name
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "Kit ECO: $name was added"
+        }
+        set old [$inst getMaster]
+        set new [[ord::get_db] findMaster $master_name]
+        set old_name [regsub {_ASAP7_75t_(R|L|SL)$} [$old getName] ""]
+        set new_name [regsub {_ASAP7_75t_(R|L|SL)$} $master_name ""]
+        if {$new eq "NULL" || $old_name ne $new_name || [$old getWidth] != [$new getWidth]
+            || [$old getHeight] != [$new getHeight] || $master_name in $banned} {
+            error "Kit ECO: $name changed from [$old getName] to $master_name, not a threshold voltage swap to an allowed cell"
+        }
+        $inst swapMaster $new
+        puts "Kit ECO: $name [$old getName] to $master_name"
+        incr swapped
+    }
+    close $file
+    puts "Kit ECO: $swapped routed cells swapped to another threshold voltage"
+    foreach net $routed {
+        if {[$net getWire] eq "NULL"} {
+            error "Kit ECO: [$net getName] lost its wires"
+        }
+    }
+    puts "Kit ECO: [llength $routed] routed nets keep their wires"
+    write_db $output
+
+    # Count hold, slew and capacitance misses in both of sign-off's modes
+    set eco_spef $::env(RESULTS_DIR)/6_eco.spef
+    puts "Kit ECO: extracting [file tail $output]"
+    run_session ECO_EXTRACT [list $output $eco_spef]
+    set misses 0
+    foreach mode {func shift} {
+        set result $::env(RESULTS_DIR)/6_eco_$mode.txt
+        file delete $result
+        run_session ECO_CHECK [list $output $eco_spef $mode $result]
+        set file [open $result]
+        lassign [read $file] checked_mode hold hold_misses electrical
+        close $file
+        if {$checked_mode ne $mode || ![string is double -strict $hold] || ![string is integer -strict $electrical]} {
+            error "Kit ECO: cannot read the check of mode $mode"
+        }
+        incr misses [expr {$hold_misses + $electrical}]
+    }
+    run_session ECO_REPORT [list $output $eco_spef "after the ECO"]
+    if {$misses > 0} {
+        file delete $output
+        error "Kit ECO: $misses hold, slew and capacitance misses after the swaps"
+    }
+    exit
 }
 
 # Time the frozen design on the updated kit
@@ -261,9 +362,12 @@ puts "Kit ECO: wires of $destroyed nets destroyed for a full detailed route"
 set routed_db $::env(RESULTS_DIR)/6_eco_grt.odb
 write_db $routed_db
 
-# Route, fill and write the database in a session of its own, which can be run again alone
+# Route and fill in a session of its own, which can be run again alone, then repair setup on the
+# routed database
+set routed_output $::env(RESULTS_DIR)/6_eco_routed.odb
 set output $::env(RESULTS_DIR)/6_1_fill.odb
-run_session ECO_ROUTE [list $routed_db $output]
+run_session ECO_ROUTE [list $routed_db $routed_output]
+run_session ECO_TIMING [list $routed_output $output]
 file copy -force $::env(ECO_FROZEN)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # Count the changes against the frozen design
@@ -281,11 +385,6 @@ foreach inst [$block getInsts] {
         incr changed
     }
 }
-puts "Kit ECO: $added cells added, $changed frozen cells changed or moved, [llength $split] of them split"
+puts "Kit ECO: before the routed swaps, $added cells added, $changed frozen cells changed or moved, [llength $split] of them split"
 
-# Time the written database on its own extraction
-set eco_spef $::env(RESULTS_DIR)/6_eco.spef
-puts "Kit ECO: extracting [file tail $output]"
-run_session ECO_EXTRACT [list $output $eco_spef]
-run_session ECO_REPORT [list $output $eco_spef "after the ECO"]
 puts "Kit ECO: done in [expr {[clock seconds] - $start}] s"
