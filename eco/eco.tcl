@@ -184,10 +184,55 @@ if {[info exists ::env(ECO_CHECK)]} {
     exit
 }
 
-# Route the changed nets, fill and write the database in a session of its own
+# Return the signal nets with two or more pins and no wires
+proc unrouted_nets {block} {
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Route in detail, fill and write the database in a session of its own. The incremental global
+# route gives no guides to a net that lies inside one routing cell, such as the link net of a split
+# cell, and the detailed router leaves a net without guides unrouted without a message. Those nets
+# get guides from a full global route, which keeps every wire, and are routed in a second pass.
 if {[info exists ::env(ECO_ROUTE)]} {
     lassign $::env(ECO_ROUTE) database output
-    eco_route_database $database $output $::env(REPORTS_DIR)/6_eco_route_drc.rpt $::env(LOG_DIR)/6_eco*.log "Kit ECO"
+    read_db $database
+    set block [ord::get_db_block]
+    remove_fillers
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+    set drc_report $::env(REPORTS_DIR)/6_eco_route_drc.rpt
+    set logs $::env(LOG_DIR)/6_eco*.log
+    set guided 0
+    foreach net [unrouted_nets $block] {
+        if {[llength [$net getGuides]] > 0} {
+            incr guided
+        }
+    }
+    puts "Kit ECO: [llength [unrouted_nets $block]] nets without wires, $guided of them with guides"
+    if {$guided > 0} {
+        eco_detailed_route $block $drc_report $logs "Kit ECO"
+    }
+    set unguided [unrouted_nets $block]
+    if {[llength $unguided] > 0} {
+        puts "Kit ECO: [llength $unguided] nets without wires after detailed routing, routing them on a full global route"
+        source $::env(PRE_GLOBAL_ROUTE_TCL)
+        global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_route_congestion.rpt
+        eco_detailed_route $block $drc_report $logs "Kit ECO"
+    }
+    set left [unrouted_nets $block]
+    if {[llength $left] > 0} {
+        error "Kit ECO: [llength $left] nets without wires, among them [[lindex $left 0] getName]"
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    write_db $output
     exit
 }
 
