@@ -9,7 +9,6 @@ ECO_RESULTS        = $(FLOW_WORK)/results/asap7/tpe/eco
 ECO_SETUP_MARGIN  ?= 10
 ECO_HOLD_MARGIN   ?= 10
 ECO_LIMIT_PERCENT := 10
-ECO_ROUTE_INPUT   ?= $(ECO_RESULTS)/6_eco_grt.odb
 
 # The flow's threshold flavours and excluded cells, as flow/config.mk sets them
 eco_flow_vt   = $(patsubst %VT,%,$(shell sed -n -E 's/^export +ASAP7_USE_VT *= *//p' $(FLOW_CONFIG)))
@@ -69,11 +68,10 @@ eco-run: eco-kit
 	cp $(ECO_FROZEN_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(eco_flow_make) do-6_report do-gds
 
-# Route, fill and finish again from the ECO's global route, after a routing session stopped, or from
-# a routed database (ECO_ROUTE_INPUT) on which some nets have no wires
+# Route, fill and finish again from the ECO's global route, after a routing session stopped
 .PHONY: eco-route
 eco-route:
-	ECO_ROUTE="$(ECO_ROUTE_INPUT) $(ECO_RESULTS)/6_eco_routed.odb" \
+	ECO_ROUTE="$(ECO_RESULTS)/6_eco_grt.odb $(ECO_RESULTS)/6_eco_routed.odb" \
 	    $(eco_flow_make) run RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_eco_route
 	$(MAKE) --no-print-directory eco-timing
 

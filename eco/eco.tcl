@@ -196,35 +196,75 @@ proc unrouted_nets {block} {
     return $nets
 }
 
+# Give a net guides on M1 to M3 over the routing cells that hold its pins
+proc add_local_guides {block net} {
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set die [$block getDieArea]
+    set x_min [$die xMax]
+    set y_min [$die yMax]
+    set x_max [$die xMin]
+    set y_max [$die yMin]
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set x_min [expr {min($x_min, [$box xMin])}]
+        set y_min [expr {min($y_min, [$box yMin])}]
+        set x_max [expr {max($x_max, [$box xMax])}]
+        set y_max [expr {max($y_max, [$box yMax])}]
+    }
+    set left [lindex $xs 0]
+    set bottom [lindex $ys 0]
+    set right [$die xMax]
+    set top [$die yMax]
+    foreach x $xs {
+        if {$x <= $x_min} {
+            set left $x
+        }
+    }
+    foreach x [lreverse $xs] {
+        if {$x > $x_max} {
+            set right $x
+        }
+    }
+    foreach y $ys {
+        if {$y <= $y_min} {
+            set bottom $y
+        }
+    }
+    foreach y [lreverse $ys] {
+        if {$y > $y_max} {
+            set top $y
+        }
+    }
+    set rect [odb::Rect]
+    $rect init $left $bottom $right $top
+    foreach name {M1 M2 M3} {
+        set layer [[[ord::get_db] getTech] findLayer $name]
+        odb::dbGuide_create $net $layer $layer $rect 0
+    }
+}
+
 # Route in detail, fill and write the database in a session of its own. The incremental global
 # route gives no guides to a net that lies inside one routing cell, such as the link net of a split
-# cell, and the detailed router leaves a net without guides unrouted without a message. Those nets
-# get guides from a full global route, which keeps every wire, and are routed in a second pass.
+# cell, and the detailed router leaves a net without guides unrouted without a message (194 open
+# nets in run kit18's first sign-off run). Such nets get guides over their routing cells before the
+# router starts. Routed in a second session on the routed database, they cost another whole route:
+# the router worked through every routing cell again and found 1,166 violations in its first pass.
 if {[info exists ::env(ECO_ROUTE)]} {
     lassign $::env(ECO_ROUTE) database output
     read_db $database
     set block [ord::get_db_block]
-    remove_fillers
     source $::env(PLATFORM_DIR)/fastroute.tcl
-    set drc_report $::env(REPORTS_DIR)/6_eco_route_drc.rpt
-    set logs $::env(LOG_DIR)/6_eco*.log
-    set guided 0
+    set unguided 0
     foreach net [unrouted_nets $block] {
-        if {[llength [$net getGuides]] > 0} {
-            incr guided
+        if {[llength [$net getGuides]] == 0} {
+            add_local_guides $block $net
+            incr unguided
         }
     }
-    puts "Kit ECO: [llength [unrouted_nets $block]] nets without wires, $guided of them with guides"
-    if {$guided > 0} {
-        eco_detailed_route $block $drc_report $logs "Kit ECO"
-    }
-    set unguided [unrouted_nets $block]
-    if {[llength $unguided] > 0} {
-        puts "Kit ECO: [llength $unguided] nets without wires after detailed routing, routing them on a full global route"
-        source $::env(PRE_GLOBAL_ROUTE_TCL)
-        global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_route_congestion.rpt
-        eco_detailed_route $block $drc_report $logs "Kit ECO"
-    }
+    puts "Kit ECO: [llength [unrouted_nets $block]] nets without wires, $unguided of them given guides over their routing cells"
+    eco_detailed_route $block $::env(REPORTS_DIR)/6_eco_route_drc.rpt $::env(LOG_DIR)/6_eco*.log "Kit ECO"
     set left [unrouted_nets $block]
     if {[llength $left] > 0} {
         error "Kit ECO: [llength $left] nets without wires, among them [[lindex $left 0] getName]"
