@@ -19,7 +19,7 @@ Hyderabad-TPE implementation specification.
    change, and the outline of e0643d4), which gave SIGNOFF PASS. Pin spans,
    chain contents and mean clock arrivals are still those of run gap16, which
    has the same outline and pin scripts. The kit update ECO is not signed off
-   yet (see `Open items`_).
+   yet and has no set of views (see `Open items`_).
 
 The block is built with INFLIGHT_ENTRIES = 16, so its ID register reads
 0x5450_0110.
@@ -523,11 +523,15 @@ M4 to M7. ``make eco`` applies this to the frozen routed database and writes
 writes the ECO's set of views into ``$(FLOW_WORK)/eco/handoff``, with
 parasitics extracted by the derived rules in
 ``$(FLOW_WORK)/eco/kit/rcx_patterns.rules``. No ECO set exists yet, because
-no ECO database has been routed. The last attempt, run kit17 on close17's
-database, replaced the 7,695 banned instances (481 of them as two cells
-each) and added 88 buffers, but its detailed routing did not finish. The
+no ECO database has signed off. Run kit18 routed the ECO of close17's
+database (7,695 banned instances replaced, 481 of them as two cells each,
+88 buffers added, 112 cells resized) and passed every sign-off check on the
+updated kit except three, which failed on 194 link nets of split cells that
+the router had left open. The ECO now gives those nets guides before it
+routes (74a8271), and that route has not yet been run to the end. The
 ports, pins, outline, clock tree and supply layers of an ECO database stay
-those of the frozen one, which the ECO's sign-off checks.
+those of the frozen one, which the ECO's sign-off checks (all nine items of
+its frozen check passed in kit18).
 
 Estimates
 =========
@@ -558,9 +562,10 @@ The frozen block passes sign-off (run close17). These items stay open.
    * - Item
      - State
    * - Kit update ECO
-     - Not routed or signed off on the updated kit, so no ECO set of views
-       exists (run kit17 stopped in detailed routing). The specification's
-       job is done only when it signs off.
+     - Not signed off on the updated kit, so no ECO set of views exists. Run
+       kit18 failed sign-off only on 194 open link nets of split cells (setup
+       +10.5 ps, hold +8.7 ps). The specification's job is done only when it
+       signs off.
    * - Setup margin for the kit update
      - +24.2 ps at SS at sign-off, 0.8 ps under the 25 ps that the plan
        keeps

@@ -807,6 +807,16 @@ twice in run kit17 on a pin of an unchanged net without an access point
 timing ECO stage of the frozen flow still routes only its changed nets, and
 the same stop can reach it if it adds cells.
 
+The incremental global route gives no guides to a net that lies inside one
+routing cell, and the detailed router leaves such a net unrouted without a
+message. The link nets of split cells are often of that kind (194 of 481 in
+run kit18). Before the detailed route the ECO therefore gives every such net
+guides on M1 to M3 over the routing cells that hold its pins, and it stops if
+any net is left without wires. Setup is then repaired on the routed and extracted
+design by threshold voltage swaps alone, which keep every wire, because the
+estimate before routing does not see the routed wires of the unchanged nets
+(+10.1 ps estimated, −12.1 ps routed in kit18).
+
 
 RTL freeze
 ==========

@@ -68,3 +68,9 @@ Detailed routing, the timing ECO, final, sign-off and the ECO of a clean
 build have not run. To go on from here, run ``make signoff NUM_CORES=14``
 in the same checkout and folder (close17 routed on 14 threads): the stages
 up to global routing are up to date by content and are not run again.
+
+In a later session the clean checkout was brought to a12b19f, where
+``make global-route NUM_CORES=14`` found every stage up to date, and
+``make final NUM_CORES=14`` was started. It was stopped 18 minutes into the
+router's first pass to leave the machine to run kit18's routes, which the
+two routers' memory (about 28 GB each) does not allow side by side.

@@ -133,8 +133,10 @@ The ECO now destroys every signal wire after its incremental global route
 and routes the whole design on the global routes (ace867f), as a full route
 does, so that no pin is reached for the first time in a late pass. On
 kit17's global routes 66,564 of the 66,758 signal nets have guides. The 194
-without are the split cells' internal nets, which the incremental route also
-routed without guides. close17's full route took 2 h 4 min on 14 threads,
+without are the split cells' internal nets. This record took it that the
+router would route them without guides, as the incremental route was thought
+to have done. That was never seen, because no route of this run finished, and
+run kit18 found the router leaving all 194 unrouted. close17's full route took 2 h 4 min on 14 threads,
 about what one incremental attempt took here on 8.
 
 The new form ran once on close17 (``make eco`` at ace867f, 14 threads) as

@@ -182,6 +182,16 @@ decap. Area is standard cells plus the six macros.
      - 2,619 by the router after pass 1 of attempt 2
      - not changed
      - 7,695 banned instances replaced, 481 of them split; 88 buffers added, 94 resized
+   * - `kit18 <kit18.rst>`_
+     - kit17's global routes, kit update ECO of ace867f, routed swaps of d8e29a9
+     - GDS and a whole sign-off run on the updated kit, SIGNOFF FAIL on 194 open link nets of split cells (lvs, routing, parasitics), every other check passed; two tries at routing those nets on the routed database stopped in their first and second passes
+     - +10.5 at sign-off (updated kit; −12.1 routed before 18 threshold voltage swaps)
+     - 0
+     - +8.7 (fast corner, sign-off)
+     - not printed
+     - 0 by the router; none in sign-off's check
+     - 15,621 (9,667 cells, 5,954 macros)
+     - 66,581 (check-cells); 681 frozen cells changed beyond the 7,695 banned ones (1.03%)
    * - CI flow run
      - d139ac9, INFLIGHT_ENTRIES 16
      - global placement
