@@ -194,7 +194,16 @@ database:
    PASS power sources: signoff/tpe_eco.toml matches the bumps on the M9 straps
 
 The floorplan check (outline, macros, pins, reserved M7 tracks, chains) also
-passed in full. The run wrote its figures to runs/signoff.csv under
+passed in full. ``make check-eco-rejects`` on the same database rejected both
+of its bad copies, one with a banned cell put back and one with 6,602 more
+cells moved:
+
+.. code-block:: text
+
+   FAIL banned: 1 instance of banned cells: {_056339_ (AND4x1_ASAP7_75t_SL)}
+   FAIL changed: 7283 of 66012 frozen cells (11.03%) beyond the 7695 banned ones: 569 added, 112 resized, 6602 moved, 0 removed, over 10%
+
+The run wrote its figures to runs/signoff.csv under
 tpe_eco. They were taken out again, because the run failed.
 
 Figures
@@ -244,5 +253,12 @@ eco-route FLOW_WORK=build/eco17
 ECO_FROZEN=build/close17/results/asap7/tpe/base NUM_CORES=14`` (about 2 h
 for the route, then the setup repair, the final report and GDS), then
 ``SIGNOFF_JOBS=14 make signoff-eco`` and ``make handoff-eco`` with the same
-folders. The 18 swaps were chosen on the database with the open nets and
-will be chosen again on the new route.
+folders. ``make eco`` would start the ECO again from the frozen database,
+because its script has changed since kit17's global route was written. The
+18 swaps were chosen on the database with the open nets and will be chosen
+again on the new route.
+
+The guides that the ECO now gives the link nets have only been read by the
+router (731,571 guides) and have not yet been routed on, so the fix is
+untried. A second whole route of the routed design, as the two stopped
+tries did, would cost as much as the first.
