@@ -48,7 +48,7 @@ The **kit update ECO is not signed off**, so the specification's job is not done
 Closed: the frozen RTL at INFLIGHT_ENTRIES 16 and its one proven change, the reference model and the bench (every run passes on the RTL and on the synthesized and final netlists, with coverage and mutants above their bars and the ERR_BEAT bound after a ring's disable checked, review row R18), equivalence of the final netlist, constraints for modes func and shift, and the whole frozen level to GDS with SIGNOFF PASS (run close17). The hand-off views are built on close17's final database (`make handoff`, all 18 of its checks pass). The project's own checks pass on close17's final database: the four-state reset run (`make xcheck`), the freeze proof (`make freeze-equiv`), the floorplan and scan targets with the reserved M7 tracks (`make check-floorplan`), the instance count against the planned size and the SLVT share (`make check-cells`), the scan shift through every chain (`make scan-shift`) and the IR sources (`make check-power-sources`). Each own check is seen to fail on a bad input by its `-rejects` target.
 
 Open:
-- The kit update ECO is not signed off and not handed off, and release 1.0 is not made. In kit18 its full detailed route ended with no violation, and 18 threshold voltage swaps on the routed design took setup from −12.1 to +10.5 ps. Its sign-off run failed only on 194 open link nets of split cells, which the detailed router skipped for lack of guides. The ECO now gives those nets guides before its detailed route (74a8271). That route (about 2 hours on 14 threads), the setup repair after it and a new sign-off run have not yet been run. The specification's job is done only when the ECO database signs off on the updated kit.
+- The kit update ECO is not signed off and not handed off, and release 1.0 is not made. In kit18 its full detailed route ended with no violation, and 18 threshold voltage swaps on the routed design took setup from −12.1 to +10.5 ps. Its sign-off run failed only on 194 open link nets of split cells, which the detailed router skipped for lack of guides. The ECO now gives those nets guides before its detailed route (74a8271). That route (about 2 hours on 14 threads), the setup repair after it and a new sign-off run have not yet been run. The three failed checks stand in signoff/pending under tpe_eco. The specification's job is done only when the ECO database signs off on the updated kit.
 - Setup at SS is 24.2 ps at sign-off, 0.8 ps under the 25 ps that the plan keeps for the kit update. On close17 the updated capacitance alone took setup from +25.3 to +4.9 ps on the flow's extraction.
 - Hold at FF is 5.8 ps, under the flow's 10 ps margin, on a scan input inside the ring scheduler. The flow met the margin on the global routes' estimates only.
 - `make signoff` has not run whole from a clean checkout. A clean clone with an empty build folder ([clean18](runs/clean18.rst)) rebuilt every database up to global routing byte for byte equal to close17's, in 70 minutes, and was stopped there to leave the memory to kit17's router. By close17's and kit17's stage times, the whole command needs about 4 h 50 min for the frozen level with its sign-off and, by kit18's, about 4 h 30 min more for the ECO with its full detailed route, setup repair and sign-off, which is longer than one working session on this machine.
