@@ -203,6 +203,16 @@ cells moved:
    FAIL banned: 1 instance of banned cells: {_056339_ (AND4x1_ASAP7_75t_SL)}
    FAIL changed: 7283 of 66012 frozen cells (11.03%) beyond the 7695 banned ones: 569 added, 112 resized, 6602 moved, 0 removed, over 10%
 
+``make handoff-eco`` on the same database (first run of that target) wrote
+the constraints, the abstract and the netlist, whose checks passed, and then
+refused to write the timing views:
+
+.. code-block:: text
+
+   PASS abstract: tpe.lef obstructs M7 in 727 strips and leaves 727 reserved channels 0.096 um wide open
+   PASS netlist: build/eco17/eco/handoff/tpe.v, 546 port bits, 66581 instances
+   FAIL views (slow): 194 of 66758 signal nets have no wire: the database is not routed, and no parasitics are written
+
 The run wrote its figures to runs/signoff.csv under
 tpe_eco. They were taken out again, because the run failed.
 
