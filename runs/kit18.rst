@@ -210,7 +210,7 @@ refused to write the timing views:
 .. code-block:: text
 
    PASS abstract: tpe.lef obstructs M7 in 727 strips and leaves 727 reserved channels 0.096 um wide open
-   PASS netlist: build/eco17/eco/handoff/tpe.v, 546 port bits, 66581 instances
+   PASS netlist: /var/cache/tpe-build/eco17/eco/handoff/tpe.v, 546 port bits, 66581 instances
    FAIL views (slow): 194 of 66758 signal nets have no wire: the database is not routed, and no parasitics are written
 
 The run wrote its figures to runs/signoff.csv under
