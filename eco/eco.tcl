@@ -196,7 +196,7 @@ proc unrouted_nets {block} {
     return $nets
 }
 
-# Give a net guides on M1 to M3 over the routing cells that hold its pins
+# Give a net guides on M1 to M3 over the routing cells that hold its pins and ports
 proc add_local_guides {block net} {
     set grid [$block getGCellGrid]
     set xs [$grid getGridX]
@@ -206,8 +206,8 @@ proc add_local_guides {block net} {
     set y_min [$die yMax]
     set x_max [$die xMin]
     set y_max [$die yMin]
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
         set x_min [expr {min($x_min, [$box xMin])}]
         set y_min [expr {min($y_min, [$box yMin])}]
         set x_max [expr {max($x_max, [$box xMax])}]
