@@ -156,8 +156,16 @@ routes that adds 582 guides:
    Kit ECO: 66758 nets without wires, 194 of them given guides over their routing cells
    [INFO DRT-0157] Number of guides:     731571
 
-That route was started on 14 threads and stopped in its first pass, at the
-end of the session, so no ECO database with every net routed exists yet.
+That route was started on 14 threads at 5d870b6 and finished its first pass
+as the first route had (20,228 violations in 25 min) and close17's (19,802):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 19670.
+   [INFO DRT-0267] cpu time = 06:09:50, elapsed time = 00:28:34, memory = 22147.70 (MB), peak = 25520.09 (MB)
+
+It was stopped there, at the end of the session, so no ECO database with
+every net routed exists yet.
 
 Sign-off
 ========
