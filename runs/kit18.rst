@@ -276,9 +276,9 @@ because its script has changed since kit17's global route was written. The
 18 swaps were chosen on the database with the open nets and will be chosen
 again on the new route.
 
-The guides that the ECO now gives the link nets have only been read by the
-router (731,571 guides) and have not yet been routed on, so the fix is
-untried. On kit17's global routes the guides of three of these nets cover
+The guides that the ECO now gives the link nets have been through the
+router's first pass only, so whether the nets come out routed is not yet
+known. On kit17's global routes the guides of three of these nets cover
 the routing cells that a full global route gave them, one of them exactly
 and two with one more column or row where a pin's shape crosses a cell edge
 (checked at 5d870b6, which also lets the guides cover a net's ports). A second whole route of the routed design, as the two stopped
