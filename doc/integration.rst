@@ -18,8 +18,9 @@ Hyderabad-TPE implementation specification.
    are those of run close17 (RTL 2bc94b9, the frozen RTL with one proven
    change, and the outline of e0643d4), which gave SIGNOFF PASS. Pin spans,
    chain contents and mean clock arrivals are still those of run gap16, which
-   has the same outline and pin scripts. The kit update ECO is not signed off
-   yet and has no set of views (see `Open items`_).
+   has the same outline and pin scripts. The kit update ECO signed off on the
+   updated kit in run kit19, and its set of views is described in
+   `Kit-update ECO`_.
 
 The block is built with INFLIGHT_ENTRIES = 16, so its ID register reads
 0x5450_0110.
@@ -522,16 +523,32 @@ M4 to M7. ``make eco`` applies this to the frozen routed database and writes
 ``results/asap7/tpe/eco/6_final.odb`` and its GDS, and ``make handoff-eco``
 writes the ECO's set of views into ``$(FLOW_WORK)/eco/handoff``, with
 parasitics extracted by the derived rules in
-``$(FLOW_WORK)/eco/kit/rcx_patterns.rules``. No ECO set exists yet, because
-no ECO database has signed off. Run kit18 routed the ECO of close17's
-database (7,695 banned instances replaced, 481 of them as two cells each,
-88 buffers added, 112 cells resized) and passed every sign-off check on the
-updated kit except three, which failed on 194 link nets of split cells that
-the router had left open. The ECO now gives those nets guides before it
-routes (74a8271), and that route has not yet been run to the end. The
-ports, pins, outline, clock tree and supply layers of an ECO database stay
-those of the frozen one, which the ECO's sign-off checks (all nine items of
-its frozen check passed in kit18).
+``$(FLOW_WORK)/eco/kit/rcx_patterns.rules``. The Liberty models of this set
+therefore carry the new capacitance. The ports, pins, pin order, outline,
+clock tree and supply layers (V7 to M9) are those of the frozen set, which
+the ECO's sign-off compares with the frozen database, so the abstract
+differs from the frozen one only inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Set of run kit19
+   * - Database
+     - ``build/eco17/results/asap7/tpe/eco/6_final.odb`` and
+       ``6_final.gds``: close17's database with 7,695 banned instances
+       replaced (481 of them by two cells each), 88 buffers added and 104
+       cells resized, routed again in full
+   * - Command and folder
+     - ``make handoff-eco FLOW_WORK=build/eco17
+       ECO_FROZEN=build/close17/results/asap7/tpe/base``, views in
+       ``build/eco17/eco/handoff``
+   * - Hand-off check
+     - 18 checks of the job passed, none failed
+   * - Sign-off on the updated kit
+     - SIGNOFF PASS tpe_eco: setup +10.2 ps at SS, hold +8.9 ps at FF, IR
+       drop 1.86% on VDD and 1.76% on VSS
 
 Estimates
 =========
@@ -553,7 +570,8 @@ that rest on them are estimates:
 Open items
 ==========
 
-The frozen block passes sign-off (run close17). These items stay open.
+The frozen block passes sign-off (run close17), and so does the kit update
+ECO on the updated kit (run kit19). These items stay open.
 
 .. list-table::
    :header-rows: 1
@@ -561,19 +579,21 @@ The frozen block passes sign-off (run close17). These items stay open.
 
    * - Item
      - State
-   * - Kit update ECO
-     - Not signed off on the updated kit, so no ECO set of views exists. Run
-       kit18 failed sign-off only on 194 open link nets of split cells (setup
-       +10.5 ps, hold +8.7 ps). The specification's job is done only when it
-       signs off.
    * - Setup margin for the kit update
      - +24.2 ps at SS at sign-off, 0.8 ps under the 25 ps that the plan
        keeps
    * - Hold margin for flat timing
-     - +5.8 ps at FF inside the block, under the flow's 10 ps, which leaves
-       less room for the top level's flat timing
+     - +5.8 ps at FF inside the frozen block and +8.9 ps inside the ECO
+       database, both under the flow's 10 ps, which leaves less room for the
+       top level's flat timing
+   * - Setup margin after the kit update
+     - +10.2 ps at SS on the ECO database, so a further change of the kit
+       has little room
+   * - Release
+     - Release 1.0 is not made, because one ``make signoff`` from a clean
+       checkout through both levels has not run whole
 
-Every check of the whole sign-off run passes, among them setup, hold,
+Every check of both whole sign-off runs passes, among them setup, hold,
 slew, clock-pin slew, crossings, routing, DRC, LVS, port register skew and
 IR drop. The instance count is held to the planned 65,655
 within 10% (Hyderabad-TPE implementation specification, section Planned

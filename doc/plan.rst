@@ -812,10 +812,13 @@ routing cell, and the detailed router leaves such a net unrouted without a
 message. The link nets of split cells are often of that kind (194 of 481 in
 run kit18). Before the detailed route the ECO therefore gives every such net
 guides on M1 to M3 over the routing cells that hold its pins, and it stops if
-any net is left without wires. Setup is then repaired on the routed and extracted
+any net is left without wires. With these guides every net of run kit19 was
+routed. Setup is then repaired on the routed and extracted
 design by threshold voltage swaps alone, which keep every wire, because the
 estimate before routing does not see the routed wires of the unchanged nets
-(+10.1 ps estimated, −12.1 ps routed in kit18).
+(+10.1 ps estimated, −12.1 ps routed in kit18). In kit19, 10 swaps took setup
+at SS from −11.0 to +10.2 ps, and the ECO database gave SIGNOFF PASS on the
+updated kit.
 
 
 RTL freeze

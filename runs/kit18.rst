@@ -283,3 +283,6 @@ the routing cells that a full global route gave them, one of them exactly
 and two with one more column or row where a pin's shape crosses a cell edge
 (checked at 5d870b6, which also lets the guides cover a net's ports). A second whole route of the routed design, as the two stopped
 tries did, would cost as much as the first.
+
+Run `kit19 <kit19.rst>`_ later made this route with every net routed and
+signed the ECO off.

@@ -192,6 +192,16 @@ decap. Area is standard cells plus the six macros.
      - 0 by the router; none in sign-off's check
      - 15,621 (9,667 cells, 5,954 macros)
      - 66,581 (check-cells); 681 frozen cells changed beyond the 7,695 banned ones (1.03%)
+   * - `kit19 <kit19.rst>`_
+     - kit17's global routes, kit update ECO of ace867f, route session and routed swaps of 5d870b6
+     - GDS and a whole sign-off run on the updated kit, SIGNOFF PASS tpe_eco, every own check passed
+     - +10.2 at sign-off (updated kit; −11.0 routed before 10 threshold voltage swaps)
+     - 0
+     - +8.9 (fast corner, sign-off)
+     - not printed
+     - 0 by the router; none in sign-off's check
+     - 15,621 (9,667 cells, 5,954 macros)
+     - 66,581 (check-cells); 673 frozen cells changed beyond the 7,695 banned ones (1.02%)
    * - CI flow run
      - d139ac9, INFLIGHT_ENTRIES 16
      - global placement

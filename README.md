@@ -10,7 +10,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc
 
 The frozen design is **signed off**: run [close17](runs/close17.rst) gave SIGNOFF PASS at level tpe in one whole `signoff run` in both modes at SS, TT and FF (`make signoff-frozen`), and the project's own checks passed on its final database. A later run of sign-off's release bars on the same database (`signoff run --release`) also passed, with its figures equal to those recorded ([clean18](runs/clean18.rst)). The RTL is frozen at 9905b2f with INFLIGHT_ENTRIES 16 and the outline of e0643d4 (die 139.590 x 209.385 um), with one change since, 2bc94b9, which rewrites the window clock gates' enables and is proven equal to the frozen RTL (`make freeze-equiv`). close17 took that RTL with flow fixes for close16's four misses (hold on input paths, one slew net, clock-pin slew at the ring reset synchronizer, and a scan chain that passed a synchronizer's first stage to the lockup latch) to GDS.
 
-The **kit update ECO is not signed off**, so the specification's job is not done and release 1.0 is not made. Run [kit18](runs/kit18.rst) routed the ECO of close17's layout in full and took it through a whole sign-off run on the updated kit. Every check passed except three, which all failed on the same 194 open nets: the links between the two halves of split cells, which the detailed router had left unrouted because the incremental global route gave them no guides. Routing those nets in a second pass on the routed database made the router work through the whole design again, so the ECO now gives them guides before its one detailed route (74a8271). That route, the ECO's setup repair after it and a new sign-off run have not yet been run.
+The **kit update ECO is signed off** on the updated kit: run [kit19](runs/kit19.rst) routed the ECO of close17's layout in full, with guides for the link nets of split cells, and gave SIGNOFF PASS at tpe_eco in one whole `signoff run signoff/tpe_eco.toml` (`make signoff-eco`), with every own check of the ECO passing on its database. Its set of hand-off views is built and checked. Release 1.0 is not made, because its release run, one `make signoff` from a clean checkout through both levels, has not run whole (see below).
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
@@ -39,18 +39,20 @@ The **kit update ECO is not signed off**, so the specification's job is not done
 | Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | [close17](runs/close17.rst) sign-off run | 4dc5772 bench |
 | Gate-level bench | every run on the synthesized and final netlists | 24 of 24 runs, each from four start states | [close17](runs/close17.rst) sign-off run | 2bc94b9 netlist, 4dc5772 bench |
 | Equivalence, structure, macros, power grid, goals | pass | pass on the final netlist and layout | [close17](runs/close17.rst) sign-off run | 2bc94b9 |
-| Kit update ECO: sign-off verdict | SIGNOFF PASS on the updated kit | SIGNOFF FAIL: 26 checks passed; lvs, routing and parasitics failed on 194 open link nets of split cells | [kit18](runs/kit18.rst) | d8e29a9 |
-| Kit update ECO: changed instances beyond the banned ones | ≤ 10% | 681 of 66,012 (1.03%) beyond 7,695 banned instances replaced: 569 added, 112 resized (`make check-eco` on the routed ECO database) | [kit18](runs/kit18.rst) | d8e29a9 |
-| Kit update ECO: setup and hold on the updated kit | slack ≥ 0 | setup +10.5 ps at SS, hold +8.7 ps at FF, at sign-off (194 link nets unrouted, so without their parasitics); −12.1 ps routed before 18 threshold voltage swaps | [kit18](runs/kit18.rst) | d8e29a9 |
+| Kit update ECO: sign-off verdict | SIGNOFF PASS on the updated kit | SIGNOFF PASS tpe_eco, 29 checks passed, 5 not applicable | [kit19](runs/kit19.rst) | 5d870b6 scripts, run at 3d470ec |
+| Kit update ECO: changed instances beyond the banned ones | ≤ 10% | 673 of 66,012 (1.02%) beyond 7,695 banned instances replaced: 569 added, 104 resized, 0 moved (`make check-eco` on the ECO database) | [kit19](runs/kit19.rst) | as above |
+| Kit update ECO: setup and hold on the updated kit | slack ≥ 0 | setup +10.2 ps at SS (−11.0 ps routed before 10 threshold voltage swaps), hold +8.9 ps at FF, at sign-off | [kit19](runs/kit19.rst) | as above |
+| Kit update ECO: IR drop, slew, instances, SLVT | as for the frozen level | 1.86% on VDD and 1.76% on VSS; worst slew 0.2917 ns at SS; 66,581 instances (+1.4% of the planned size); SLVT 2.7% | [kit19](runs/kit19.rst) | as above |
+| Hand-off views | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC by mode and the register map, for the frozen and the ECO database | both sets written, 18 of 18 checks of the job passing on each (`make handoff`, `make handoff-eco`) | [close17](runs/close17.rst), [kit19](runs/kit19.rst) | each run's own, as in its rows above |
 
 ## What is closed and what is open
 
-Closed: the frozen RTL at INFLIGHT_ENTRIES 16 and its one proven change, the reference model and the bench (every run passes on the RTL and on the synthesized and final netlists, with coverage and mutants above their bars and the ERR_BEAT bound after a ring's disable checked, review row R18), equivalence of the final netlist, constraints for modes func and shift, and the whole frozen level to GDS with SIGNOFF PASS (run close17). The hand-off views are built on close17's final database (`make handoff`, all 18 of its checks pass). The project's own checks pass on close17's final database: the four-state reset run (`make xcheck`), the freeze proof (`make freeze-equiv`), the floorplan and scan targets with the reserved M7 tracks (`make check-floorplan`), the instance count against the planned size and the SLVT share (`make check-cells`), the scan shift through every chain (`make scan-shift`) and the IR sources (`make check-power-sources`). Each own check is seen to fail on a bad input by its `-rejects` target.
+Closed: the frozen RTL at INFLIGHT_ENTRIES 16 and its one proven change, the reference model and the bench (every run passes on the RTL and on the synthesized and final netlists, with coverage and mutants above their bars and the ERR_BEAT bound after a ring's disable checked, review row R18), equivalence of the final netlist, constraints for modes func and shift, and the whole frozen level to GDS with SIGNOFF PASS (run close17). The hand-off views are built on close17's final database (`make handoff`, all 18 of its checks pass). The project's own checks pass on close17's final database: the four-state reset run (`make xcheck`), the freeze proof (`make freeze-equiv`), the floorplan and scan targets with the reserved M7 tracks (`make check-floorplan`), the instance count against the planned size and the SLVT share (`make check-cells`), the scan shift through every chain (`make scan-shift`) and the IR sources (`make check-power-sources`). The kit update ECO gives SIGNOFF PASS on the updated kit (run kit19), with its own checks (`make check-eco` and the floorplan, cell, scan shift and IR source checks) passing on its database and its hand-off views built and checked (`make handoff-eco`). Each own check is seen to fail on a bad input by its `-rejects` target.
 
 Open:
-- The kit update ECO is not signed off and not handed off, and release 1.0 is not made. In kit18 its full detailed route ended with no violation, and 18 threshold voltage swaps on the routed design took setup from −12.1 to +10.5 ps. Its sign-off run failed only on 194 open link nets of split cells, which the detailed router skipped for lack of guides. The ECO now gives those nets guides before its detailed route (74a8271). That route (about 2 hours on 14 threads), the setup repair after it and a new sign-off run have not yet been run. The three failed checks stand in signoff/pending under tpe_eco. The specification's job is done only when the ECO database signs off on the updated kit.
+- Release 1.0 is not made. Its release run, one `make signoff` from a clean checkout through the frozen level and the ECO with `signoff run --release` on both configurations, has not run whole.
 - Setup at SS is 24.2 ps at sign-off, 0.8 ps under the 25 ps that the plan keeps for the kit update. On close17 the updated capacitance alone took setup from +25.3 to +4.9 ps on the flow's extraction.
-- Hold at FF is 5.8 ps, under the flow's 10 ps margin, on a scan input inside the ring scheduler. The flow met the margin on the global routes' estimates only.
+- Hold at FF is 5.8 ps, under the flow's 10 ps margin, on a scan input inside the ring scheduler. The flow met the margin on the global routes' estimates only. On the ECO database hold at FF is 8.9 ps, also under 10 ps, and setup at SS is 10.2 ps against the 10 ps that the ECO's setup repair keeps.
 - `make signoff` has not run whole from a clean checkout. A clean clone with an empty build folder ([clean18](runs/clean18.rst)) rebuilt every database up to global routing byte for byte equal to close17's, in 70 minutes, and was stopped there to leave the memory to kit17's router. By close17's and kit17's stage times, the whole command needs about 4 h 50 min for the frozen level with its sign-off and, by kit18's, about 4 h 30 min more for the ECO with its full detailed route, setup repair and sign-off, which is longer than one working session on this machine.
 - One mutant survives, `u_cdc.release_wait` stuck at 0, which no legal sequence at the ports shows (doc/plan.rst, section Verification).
 
@@ -64,7 +66,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs these parts side by side, each with its own log in build/ci: `signoff run signoff/tpe.toml --only lock,design,bench,mutants,coverage` on 6 cores, the four-state reset check (`make xcheck xcheck-rejects`), and the flow through global placement. The IR source comparison (`make check-power-sources check-power-sources-rejects`) runs on the floorplan while global placement runs. After placement, the flow and floorplan checks (`make check-flow check-floorplan check-floorplan-rejects`) and `signoff run --early` on the placed database run together. At the end the logs are printed in a fixed order, followed by each part's result and time. `make test` runs the sign-off part alone, on `SIGNOFF_JOBS` cores if you set it. CI passes `SKIP_REPORT_METRICS=1` to the flow's parts in the environment, which skips the flow's timing reports and leaves results and stamps as they are, and the flow runs the floorplan's macro, tap cell and grid steps in one session and the first placement with pin placement in another. On a clean clone of ce7166c with an empty HOME and no other job on the machine, CI passed in 16 min 58 s (floorplan 6 min 44 s, global placement 7 min 52 s, placed checks 2 min 22 s in sequence; the sign-off part, 6 min 6 s, runs beside them), within the aim of 20 minutes. Before these changes a clean clone of 873394a took 23 min 6 s.
 
-`make signoff-frozen` builds the level to GDS and runs `signoff run --record` and the project's own checks on the final database. `make signoff` does that and then `make signoff-eco`, which builds the kit update ECO on the final database (`make eco`), runs `signoff run signoff/tpe_eco.toml --record` on it and then the own checks on the ECO database (`make check-eco` and the floorplan, cell, scan shift and IR source checks). `make eco` is redone only when the content of its inputs changes (the frozen database, the derived kit, the ECO scripts, the flow's settings and constraints, and the margins). `make eco-route` restarts the ECO from its written global route and `make eco-timing` from its routed database, for a run that was stopped there. `make handoff` writes the views of the final database for the top level, and `make handoff-eco` those of the ECO database, extracted with the updated kit's rules. Flow stages are targets of their own (`make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make timing-eco`, `make final`), each redone only when the content of its inputs changes, and `FLOW_WORK` names the build folder. The recorded runs use `NUM_CORES=8`, except detailed routing and later stages of gap16 and close16, which used `NUM_CORES=10`, and of close17, which used `NUM_CORES=14`, as did kit18's detailed route (its setup repair used `NUM_CORES=4`); use the same count to repeat them. Pass SIGNOFF_JOBS in the environment, not on make's command line, where it would count as a flow setting. Other targets: `make lint`, `make check-cells`, `make scan-shift`, `make update-power-sources` (writes the IR sources for a new floorplan into the sign-off configuration), and `make help`.
+`make signoff-frozen` builds the level to GDS and runs `signoff run --record` and the project's own checks on the final database. `make signoff` does that and then `make signoff-eco`, which builds the kit update ECO on the final database (`make eco`), runs `signoff run signoff/tpe_eco.toml --record` on it and then the own checks on the ECO database (`make check-eco` and the floorplan, cell, scan shift and IR source checks). `make eco` is redone only when the content of its inputs changes (the frozen database, the derived kit, the ECO scripts, the flow's settings and constraints, and the margins). `make eco-route` restarts the ECO from its written global route and `make eco-timing` from its routed database, for a run that was stopped there. `make handoff` writes the views of the final database for the top level, and `make handoff-eco` those of the ECO database, extracted with the updated kit's rules. Flow stages are targets of their own (`make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make timing-eco`, `make final`), each redone only when the content of its inputs changes, and `FLOW_WORK` names the build folder. The recorded runs use `NUM_CORES=8`, except detailed routing and later stages of gap16 and close16, which used `NUM_CORES=10`, and of close17, which used `NUM_CORES=14`, as did the detailed routes of kit18 and kit19 and kit19's setup repair (kit18's setup repair used `NUM_CORES=4`); use the same count to repeat them. Pass SIGNOFF_JOBS in the environment, not on make's command line, where it would count as a flow setting. Other targets: `make lint`, `make check-cells`, `make scan-shift`, `make update-power-sources` (writes the IR sources for a new floorplan into the sign-off configuration), and `make help`.
 
 | Folder | Contents |
 | --- | --- |
