@@ -27,6 +27,9 @@ after it are those of 5d870b6, and the run was made at 3d470ec:
    * - Hand-off views of the ECO database
      - ``make handoff-eco NUM_CORES=4``
      - 16 min 40 s, all 18 checks passed
+   * - Sign-off's release bars
+     - ``signoff run signoff/tpe_eco.toml --release -j 4``
+     - 56 min, SIGNOFF PASS
 
 Every command also takes ``FLOW_WORK=build/eco17
 ECO_FROZEN=build/close17/results/asap7/tpe/base``. The route ran alone on
@@ -167,6 +170,22 @@ its own. All 18 checks of the job passed, among them:
    PASS netlist: /var/cache/tpe-build/eco17/eco/handoff/tpe.v, 546 port bits, 66581 instances
    PASS views (slow): /var/cache/tpe-build/eco17/eco/handoff/tpe_slow.lib with 875 timing arcs and supplies VDD at 0.63 V and VSS, parasitics extracted, /var/cache/tpe-build/eco17/eco/handoff/tpe_slow.spef
    PASS corners: 202 clocked outputs, fast over slow clock-to-output 0.56 to 0.62, not faster at the fast corner: 0
+
+Release bars
+============
+
+``signoff run signoff/tpe_eco.toml --release -j 4`` ran on the same
+database from a checkout of ac80e2e, which holds the run's recorded figures,
+in 56 minutes, beside the clean build's sign-off run:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tpe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+With --release, sign-off also compares the figures with those recorded in
+runs/signoff.csv under tpe_eco, and all 21 agree.
 
 Figures
 =======

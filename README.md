@@ -10,7 +10,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc
 
 The frozen design is **signed off**: run [close17](runs/close17.rst) gave SIGNOFF PASS at level tpe in one whole `signoff run` in both modes at SS, TT and FF (`make signoff-frozen`), and the project's own checks passed on its final database. A later run of sign-off's release bars on the same database (`signoff run --release`) also passed, with its figures equal to those recorded ([clean18](runs/clean18.rst)). The RTL is frozen at 9905b2f with INFLIGHT_ENTRIES 16 and the outline of e0643d4 (die 139.590 x 209.385 um), with one change since, 2bc94b9, which rewrites the window clock gates' enables and is proven equal to the frozen RTL (`make freeze-equiv`). close17 took that RTL with flow fixes for close16's four misses (hold on input paths, one slew net, clock-pin slew at the ring reset synchronizer, and a scan chain that passed a synchronizer's first stage to the lockup latch) to GDS.
 
-The **kit update ECO is signed off** on the updated kit: run [kit19](runs/kit19.rst) routed the ECO of close17's layout in full, with guides for the link nets of split cells, and gave SIGNOFF PASS at tpe_eco in one whole `signoff run signoff/tpe_eco.toml` (`make signoff-eco`), with every own check of the ECO passing on its database. Its set of hand-off views is built and checked. Release 1.0 is not made, because its release run, one `make signoff` from a clean checkout through both levels, has not run whole (see below).
+The **kit update ECO is signed off** on the updated kit: run [kit19](runs/kit19.rst) routed the ECO of close17's layout in full, with guides for the link nets of split cells, and gave SIGNOFF PASS at tpe_eco in one whole `signoff run signoff/tpe_eco.toml` (`make signoff-eco`), with every own check of the ECO passing on its database. Its set of hand-off views is built and checked, and a later run of sign-off's release bars on the same database also passed, with its figures equal to those recorded. Release 1.0 is not made, because its release run, one `make signoff` from a clean checkout through both levels, has not run whole (see below).
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
