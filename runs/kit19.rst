@@ -237,5 +237,6 @@ estimates, as at the frozen level. ``make signoff`` has not built this
 database from a clean checkout. It was built in kit17's folder from
 kit17's global routes, which the ECO's scripts of ace867f wrote. The
 scripts have changed since then only in the sessions after the global
-route, but the steps up to it have not been run again with the present
-scripts.
+route. In run clean19 the present scripts, in a clean checkout, wrote a
+global-route database equal to kit17's byte for byte, but that run was
+stopped in its detailed route.

@@ -172,6 +172,16 @@ decap. Area is standard cells plus the six macros.
      - not run
      - as close17
      - as close17
+   * - `clean19 <clean19.rst>`_
+     - 2bc94b9, clean18's checkout brought to 3d470ec
+     - GDS, sign-off and own checks of the frozen level in ``make signoff`` (SIGNOFF PASS tpe); the ECO half not finished
+     - +24.2 at sign-off (databases equal to close17's)
+     - 0
+     - +5.8 (fast corner, sign-off)
+     - 0
+     - 0 by the router; none in sign-off's check
+     - as close17
+     - 66,012 (check-cells)
    * - `kit17 <kit17.rst>`_
      - close17's final database, kit update ECO of f385583
      - detailed routing, stopped in its third attempt after two DRT-1231 stops

@@ -8,7 +8,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc
 
 ## Targets and results
 
-The frozen design is **signed off**: run [close17](runs/close17.rst) gave SIGNOFF PASS at level tpe in one whole `signoff run` in both modes at SS, TT and FF (`make signoff-frozen`), and the project's own checks passed on its final database. A later run of sign-off's release bars on the same database (`signoff run --release`) also passed, with its figures equal to those recorded ([clean18](runs/clean18.rst)). The RTL is frozen at 9905b2f with INFLIGHT_ENTRIES 16 and the outline of e0643d4 (die 139.590 x 209.385 um), with one change since, 2bc94b9, which rewrites the window clock gates' enables and is proven equal to the frozen RTL (`make freeze-equiv`). close17 took that RTL with flow fixes for close16's four misses (hold on input paths, one slew net, clock-pin slew at the ring reset synchronizer, and a scan chain that passed a synchronizer's first stage to the lockup latch) to GDS.
+The frozen design is **signed off**: run [close17](runs/close17.rst) gave SIGNOFF PASS at level tpe in one whole `signoff run` in both modes at SS, TT and FF (`make signoff-frozen`), and the project's own checks passed on its final database. A later run of sign-off's release bars on the same database (`signoff run --release`) also passed, with its figures equal to those recorded ([clean18](runs/clean18.rst)), and `make signoff` in a clean checkout rebuilt that database byte for byte and signed it off again ([clean19](runs/clean19.rst)). The RTL is frozen at 9905b2f with INFLIGHT_ENTRIES 16 and the outline of e0643d4 (die 139.590 x 209.385 um), with one change since, 2bc94b9, which rewrites the window clock gates' enables and is proven equal to the frozen RTL (`make freeze-equiv`). close17 took that RTL with flow fixes for close16's four misses (hold on input paths, one slew net, clock-pin slew at the ring reset synchronizer, and a scan chain that passed a synchronizer's first stage to the lockup latch) to GDS.
 
 The **kit update ECO is signed off** on the updated kit: run [kit19](runs/kit19.rst) routed the ECO of close17's layout in full, with guides for the link nets of split cells, and gave SIGNOFF PASS at tpe_eco in one whole `signoff run signoff/tpe_eco.toml` (`make signoff-eco`), with every own check of the ECO passing on its database. Its set of hand-off views is built and checked, and a later run of sign-off's release bars on the same database also passed, with its figures equal to those recorded. Release 1.0 is not made, because its release run, one `make signoff` from a clean checkout through both levels, has not run whole (see below).
 
@@ -53,7 +53,7 @@ Open:
 - Release 1.0 is not made. Its release run, one `make signoff` from a clean checkout through the frozen level and the ECO with `signoff run --release` on both configurations, has not run whole.
 - Setup at SS is 24.2 ps at sign-off, 0.8 ps under the 25 ps that the plan keeps for the kit update. On close17 the updated capacitance alone took setup from +25.3 to +4.9 ps on the flow's extraction.
 - Hold at FF is 5.8 ps, under the flow's 10 ps margin, on a scan input inside the ring scheduler. The flow met the margin on the global routes' estimates only. On the ECO database hold at FF is 8.9 ps, also under 10 ps, and setup at SS is 10.2 ps against the 10 ps that the ECO's setup repair keeps.
-- `make signoff` has not run whole from a clean checkout. A clean clone with an empty build folder ([clean18](runs/clean18.rst)) rebuilt every database up to global routing byte for byte equal to close17's, in 70 minutes, and was stopped there to leave the memory to kit17's router. By close17's and kit17's stage times, the whole command needs about 4 h 50 min for the frozen level with its sign-off and, by kit18's, about 4 h 30 min more for the ECO with its full detailed route, setup repair and sign-off, which is longer than one working session on this machine.
+- `make signoff` has not run whole from a clean checkout. In a clean clone whose build folder began empty, its frozen half ran to the end: every database, the final one included, equals close17's byte for byte, sign-off gave SIGNOFF PASS at tpe and every own check passed ([clean18](runs/clean18.rst) up to global routing, then [clean19](runs/clean19.rst)). It took 4 h 36 min in two parts. The ECO half needs about 4 h 30 min more, which did not fit in the same working session, so the ECO database that signed off (kit19) was built in kit17's folder and not by that `make signoff`. The clean run's ECO wrote a global-route database equal to the one that kit19 routed, byte for byte, and was stopped in its detailed route.
 - One mutant survives, `u_cdc.release_wait` stuck at 0, which no legal sequence at the ports shows (doc/plan.rst, section Verification).
 
 ## Using it
