@@ -212,6 +212,16 @@ decap. Area is standard cells plus the six macros.
      - 0 by the router; none in sign-off's check
      - 15,621 (9,667 cells, 5,954 macros)
      - 66,581 (check-cells); 673 frozen cells changed beyond the 7,695 banned ones (1.02%)
+   * - `clean20 <clean20.rst>`_
+     - 2bc94b9, clean19's checkout brought to 9889eb8; kit update ECO of the clean build
+     - GDS, sign-off and own checks of the ECO in ``make signoff`` (SIGNOFF PASS tpe_eco), both hand-off sets, and sign-off's release bars on both levels (SIGNOFF PASS tpe and tpe_eco); release 1.0
+     - +10.2 at sign-off (updated kit; databases equal to kit19's)
+     - 0
+     - +8.9 (fast corner, sign-off)
+     - not printed
+     - 0 by the router; none in sign-off's check
+     - as kit19
+     - 66,581 (check-cells); 673 frozen cells changed beyond the 7,695 banned ones (1.02%)
    * - CI flow run
      - d139ac9, INFLIGHT_ENTRIES 16
      - global placement

@@ -1,0 +1,195 @@
+=====================================================================
+clean20: make signoff from the clean checkout, ECO half, and release
+=====================================================================
+
+This run finishes the ``make signoff`` of runs clean18 and clean19 in the
+same clean checkout and build folder, and then runs sign-off's release bars
+on both configurations. It is the release run of release 1.0.
+
+The checkout was brought to 9889eb8, whose flow, ECO and sign-off inputs
+equal those of 3d470ec (the commits between them change records and
+documents only). clean19 had ended in the ECO's detailed route, with the
+ECO's global-route database written. The ECO half was then finished with
+the targets that ``make signoff`` runs after that point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Time
+   * - Detailed route, setup repair, report and GDS of the ECO
+     - ``make eco-route NUM_CORES=14``
+     - 2 h 38 min, of which 2 h 7 min for the route session (peak 28.2 GB)
+   * - Whole sign-off run on the updated kit and the ECO's own checks
+     - ``SIGNOFF_JOBS=8 make signoff-eco NUM_CORES=14``
+     - 35 min, SIGNOFF PASS, own checks passed
+   * - Reject check of the ECO check
+     - ``make check-eco-rejects``
+     - 55 s, both bad copies rejected
+   * - Hand-off views of the frozen database
+     - ``make handoff NUM_CORES=4``
+     - 16 min 46 s, all 18 checks passed
+   * - Hand-off views of the ECO database
+     - ``make handoff-eco NUM_CORES=4``
+     - 10 min 45 s, all 18 checks passed
+   * - Release bars on the frozen database
+     - ``signoff run signoff/tpe.toml -D results=... --release -j 4``
+     - 64 min, SIGNOFF PASS
+   * - Release bars on the ECO database
+     - ``signoff run signoff/tpe_eco.toml -D frozen=... -D eco=... -D kit=... --release -j 6``
+     - 39 min, SIGNOFF PASS
+
+The release bars ran from a second checkout of 9889eb8 inside the project's
+folder, where sign-off finds the locked limits and compares them, on the
+databases of the clean build folder. The frozen release bars and the
+frozen hand-off ran beside the ECO's route, and the ECO's release bars
+beside its sign-off run.
+
+ECO route
+=========
+
+The route repeated run kit19's pass for pass, and every database that it
+wrote equals kit19's byte for byte:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 19670.
+   [INFO DRT-0199]   Number of violations = 2521.
+   [INFO DRT-0199]   Number of violations = 1597.
+   [INFO DRT-0199]   Number of violations = 37.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   Kit ECO: routed, setup WNS -11.0 ps TNS -14.6 ps on 2 endpoints, hold WNS 8.9 ps on 0 endpoints
+   Kit ECO: 10 routed cells swapped to another threshold voltage
+   Kit ECO: after the ECO, setup WNS 10.2 ps TNS 0.0 ps on 0 endpoints, hold WNS 8.9 ps on 0 endpoints
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - sha1 of clean20 and of kit19
+   * - 6_eco_grt.odb (written in clean19)
+     - c7308acd6eb43aa9780692a1d01ed1822c57441e
+   * - 6_eco_routed.odb
+     - 8a66244eba96d1bccb726d00e21664db08d1b4f3
+   * - 6_final.odb
+     - f349773cf408d34f2cd25a4cbfb394095d694f0b
+   * - 6_final.v
+     - 16e59d3a118a523bb53a06e62390a3b8023cae30
+   * - 6_final.def
+     - dcec7004a89630df56306e7d4b9fdafe0ca6b686
+
+Sign-off of the ECO
+===================
+
+``make signoff-eco`` derived the updated kit again (equal to kit19's, as
+the unchanged ECO stamp shows), found the ECO up to date by content, and
+ran the whole sign-off run and the ECO's own checks:
+
+.. code-block:: text
+
+   Kit: all rules: 138 cells banned, 31 used by the netlist in 7695 instances, 481 of them without a cell of the same function and footprint
+   ECO: up to date
+   PASS  slack        42 of 42 items passed, 439 s
+   PASS  drc          3 of 3 items passed, 1708 s
+   SIGNOFF PASS tpe_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   PASS banned: no instance of the 138 banned cells
+   PASS changed: 673 of 66012 frozen cells (1.02%) beyond the 7695 banned ones: 569 added, 104 resized, 0 moved, 0 removed, within 10%
+   PASS SLVT: 1784 of 66575 standard cells, 2.680% (at most 35%)
+   PASS instances: 66581, macros included, +1.4% from the planned 65655, within 10%
+   SCAN SHIFT PASS
+   PASS power sources: signoff/tpe_eco.toml matches the bumps on the M9 straps
+
+The figures that it recorded in runs/signoff.csv equal the committed ones
+of kit19, so the file did not change. ``make check-eco-rejects`` rejected
+the copy with one banned cell (``FAIL banned: 1 instance``) and the copy
+with 6,602 moved cells (``FAIL changed: 7275 of 66012 frozen cells
+(11.02%)``).
+
+Release bars
+============
+
+Both configurations passed sign-off's release bars, with the lock compared
+and every recorded figure equal to the one in runs/signoff.csv:
+
+.. code-block:: text
+
+   signoff run signoff/tpe.toml --release
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS tpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff run signoff/tpe_eco.toml --release
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS tpe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Hand-off views
+==============
+
+Both sets of views were written from the clean build's databases and every
+hand-off check passed on each. They equal the sets of close17 and kit19
+except where a file carries its date or an order of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Against close17's and kit19's sets
+   * - Netlist, LEF abstract, SDC by mode, register map
+     - equal byte for byte
+   * - SPEF per corner
+     - equal but for the ``*DATE`` line
+   * - Liberty at SS, TT and FF
+     - ECO set equal byte for byte; in the frozen set the same lines, with
+       the two setup groups of ``core_rst_n`` (against core_clk and
+       ring_clk) in the other order
+   * - GDS
+     - differs only in the date records (205 of 10,986,318 records in the
+       frozen set, 183 of 11,009,189 in the ECO set)
+
+How the run was made
+====================
+
+The release run is one ``make signoff`` from a clean clone of f385583 whose
+build folder began empty, but it did not run as one command. It ran in
+three working sessions, each ended by the session's end, and each later
+part was started again in the same checkout and folder, where every stage
+whose inputs had not changed was found up to date by content and not run
+again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checkout
+     - Part
+     - Time
+   * - clean18
+     - f385583
+     - synthesis to global routing of the frozen level
+     - 70 min
+   * - clean19
+     - 3d470ec
+     - detailed route to sign-off and own checks of the frozen level, then
+       the ECO to its global route
+     - 3 h 26 min and 14 min
+   * - clean20
+     - 9889eb8
+     - detailed route of the ECO to its sign-off and own checks
+     - 3 h 13 min
+
+The whole adds up to about 8 h 3 min of work on this machine, longer than
+one working session, and leaves out the time of the routes that were
+stopped. The commits between f385583 and 9889eb8 change neither the frozen
+flow's inputs nor the ECO's, as the stamps and the equal databases show.
+
+Not done
+========
+
+``make signoff`` has not run as a single uninterrupted command; it cannot
+within one working session here. The release bars did not rebuild anything:
+they judged the clean build's databases.
