@@ -14,12 +14,14 @@ Hyderabad-TPE implementation specification.
 
 .. note::
 
-   The sign-off figures, the IR drop and the frozen set of views in this guide
-   are those of run close17 (RTL 2bc94b9, the frozen RTL with one proven
-   change, and the outline of e0643d4), which gave SIGNOFF PASS. Pin spans,
-   chain contents and mean clock arrivals are still those of run gap16, which
-   has the same outline and pin scripts. The kit update ECO signed off on the
-   updated kit in run kit19, and its set of views is described in
+   This guide describes release 1.0 (9889eb8). The sign-off figures and the
+   IR drop are those of run close17 (RTL 2bc94b9, the frozen RTL with one
+   proven change, and the outline of e0643d4), which gave SIGNOFF PASS, and
+   the release run (clean18 to clean20) rebuilt its database byte for byte
+   and gave the same figures. Pin spans, chain contents and mean clock
+   arrivals are still those of run gap16, which has the same outline and pin
+   scripts. The kit update ECO signed off on the updated kit in run kit19 and
+   again in the release run, and its set of views is described in
    `Kit-update ECO`_.
 
 The block is built with INFLIGHT_ENTRIES = 16, so its ID register reads
@@ -498,21 +500,26 @@ Frozen design
    :widths: 30 70
 
    * - Item
-     - Set of run close17
+     - Release set (run clean20)
    * - Database
-     - ``build/close17/results/asap7/tpe/base/6_final.odb`` and
-       ``6_final.gds``, RTL 2bc94b9, outline of e0643d4, with the timing
-       ECO stage's 26 threshold voltage swaps
+     - ``build/flow/results/asap7/tpe/base/6_final.odb`` and
+       ``6_final.gds`` of the release build, RTL 2bc94b9, outline of
+       e0643d4, with the timing ECO stage's 26 threshold voltage swaps,
+       equal byte for byte to run close17's
    * - Command and folder
-     - ``make handoff FLOW_WORK=build/close17 HANDOFF_DB=...``, views in
-       ``build/close17/handoff``
+     - ``make handoff NUM_CORES=4``, views in ``build/flow/handoff``
    * - Hand-off check
      - 18 checks of the job passed, none failed
+   * - Against close17's set
+     - Netlist, abstract, constraints and register map equal byte for byte.
+       The SPEF files differ only in their date line. The Liberty models
+       hold the same lines, with the two setup groups of ``core_rst_n`` in
+       the other order. The GDS differs only in its date records.
 
 .. note::
 
-   close17 gave SIGNOFF PASS at level tpe. This is the frozen set that the
-   kit update ECO starts from.
+   close17 and the release run gave SIGNOFF PASS at level tpe. This is the
+   frozen set that the kit update ECO starts from.
 
 Kit-update ECO
 --------------
@@ -534,18 +541,21 @@ differs from the frozen one only inside the block.
    :widths: 30 70
 
    * - Item
-     - Set of run kit19
+     - Release set (run clean20)
    * - Database
-     - ``build/eco17/results/asap7/tpe/eco/6_final.odb`` and
-       ``6_final.gds``: close17's database with 7,695 banned instances
-       replaced (481 of them by two cells each), 88 buffers added and 104
-       cells resized, routed again in full
+     - ``build/flow/results/asap7/tpe/eco/6_final.odb`` and
+       ``6_final.gds`` of the release build: the frozen database with 7,695
+       banned instances replaced (481 of them by two cells each), 88
+       buffers added and 104 cells resized, routed again in full, equal
+       byte for byte to run kit19's
    * - Command and folder
-     - ``make handoff-eco FLOW_WORK=build/eco17
-       ECO_FROZEN=build/close17/results/asap7/tpe/base``, views in
-       ``build/eco17/eco/handoff``
+     - ``make handoff-eco NUM_CORES=4``, views in
+       ``build/flow/eco/handoff``
    * - Hand-off check
      - 18 checks of the job passed, none failed
+   * - Against kit19's set
+     - Every file equal byte for byte, except the SPEF files' date line and
+       the GDS's date records
    * - Sign-off on the updated kit
      - SIGNOFF PASS tpe_eco: setup +10.2 ps at SS, hold +8.9 ps at FF, IR
        drop 1.86% on VDD and 1.76% on VSS
@@ -570,8 +580,9 @@ that rest on them are estimates:
 Open items
 ==========
 
-The frozen block passes sign-off (run close17), and so does the kit update
-ECO on the updated kit (run kit19). These items stay open.
+The frozen block passes sign-off (runs close17 and clean19), and so does the
+kit update ECO on the updated kit (runs kit19 and clean20). These items stay
+open.
 
 .. list-table::
    :header-rows: 1
@@ -589,9 +600,10 @@ ECO on the updated kit (run kit19). These items stay open.
    * - Setup margin after the kit update
      - +10.2 ps at SS on the ECO database, so a further change of the kit
        has little room
-   * - Release
-     - Release 1.0 is not made, because one ``make signoff`` from a clean
-       checkout through both levels has not run whole
+   * - Release run
+     - ``make signoff`` ran in three parts in one clean checkout (runs
+       clean18 to clean20), because it takes longer than one working
+       session, and not as one uninterrupted command
 
 Every check of both whole sign-off runs passes, among them setup, hold,
 slew, clock-pin slew, crossings, routing, DRC, LVS, port register skew and

@@ -10,7 +10,9 @@ The checkout was brought to 9889eb8, whose flow, ECO and sign-off inputs
 equal those of 3d470ec (the commits between them change records and
 documents only). clean19 had ended in the ECO's detailed route, with the
 ECO's global-route database written. The ECO half was then finished with
-the targets that ``make signoff`` runs after that point:
+``make eco-route``, the target that starts the ECO again from its written
+global route, and ``make signoff-eco``, the part of ``make signoff`` that
+follows the ECO:
 
 .. list-table::
    :header-rows: 1
@@ -154,42 +156,46 @@ except where a file carries its date or an order of its own:
 How the run was made
 ====================
 
-The release run is one ``make signoff`` from a clean clone of f385583 whose
-build folder began empty, but it did not run as one command. It ran in
-three working sessions, each ended by the session's end, and each later
-part was started again in the same checkout and folder, where every stage
-whose inputs had not changed was found up to date by content and not run
-again:
+The release run takes the place of one ``make signoff`` from a clean clone
+of f385583 whose build folder began empty. It did not run as one command.
+It ran in three working sessions, and each later part was started in the same
+checkout and folder, where every stage whose inputs had not changed was
+found up to date by content and not run again:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Checkout
+     - Command
      - Part
      - Time
    * - clean18
      - f385583
+     - ``make global-route NUM_CORES=8``
      - synthesis to global routing of the frozen level
      - 70 min
    * - clean19
      - 3d470ec
+     - ``make signoff NUM_CORES=14``
      - detailed route to sign-off and own checks of the frozen level, then
        the ECO to its global route
      - 3 h 26 min and 14 min
    * - clean20
      - 9889eb8
+     - ``make eco-route NUM_CORES=14``, ``make signoff-eco``
      - detailed route of the ECO to its sign-off and own checks
      - 3 h 13 min
 
 The whole adds up to about 8 h 3 min of work on this machine, longer than
 one working session, and leaves out the time of the routes that were
-stopped. The commits between f385583 and 9889eb8 change neither the frozen
-flow's inputs nor the ECO's, as the stamps and the equal databases show.
+stopped. The frozen flow's inputs at 3d470ec equal those of f385583, as the
+stamps and the equal databases show, and the ECO ran only at 3d470ec and
+9889eb8, which differ in records and documents alone.
 
 Not done
 ========
 
-``make signoff`` has not run as a single uninterrupted command; it cannot
-within one working session here. The release bars did not rebuild anything:
-they judged the clean build's databases.
+``make signoff`` has not run as a single uninterrupted command, because it
+takes longer than one working session here. The release bars rebuilt
+nothing and judged the clean build's databases.

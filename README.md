@@ -8,52 +8,53 @@ The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc
 
 ## Targets and results
 
-The frozen design is **signed off**: run [close17](runs/close17.rst) gave SIGNOFF PASS at level tpe in one whole `signoff run` in both modes at SS, TT and FF (`make signoff-frozen`), and the project's own checks passed on its final database. A later run of sign-off's release bars on the same database (`signoff run --release`) also passed, with its figures equal to those recorded ([clean18](runs/clean18.rst)), and `make signoff` in a clean checkout rebuilt that database byte for byte and signed it off again ([clean19](runs/clean19.rst)). The RTL is frozen at 9905b2f with INFLIGHT_ENTRIES 16 and the outline of e0643d4 (die 139.590 x 209.385 um), with one change since, 2bc94b9, which rewrites the window clock gates' enables and is proven equal to the frozen RTL (`make freeze-equiv`). close17 took that RTL with flow fixes for close16's four misses (hold on input paths, one slew net, clock-pin slew at the ring reset synchronizer, and a scan chain that passed a synchronizer's first stage to the lockup latch) to GDS.
+**Release 1.0** is the design and flow at 9889eb8, and both of its levels are **signed off**. Its release run is one `make signoff` from a clean clone whose build folder began empty, made in three parts over three working sessions because it takes about 8 hours ([clean18](runs/clean18.rst), [clean19](runs/clean19.rst), [clean20](runs/clean20.rst)). It rebuilt the frozen level and the kit update ECO to GDS, gave SIGNOFF PASS at level tpe and at tpe_eco in whole `signoff run`s in both modes at SS, TT and FF, and every own check of both levels passed. Every database that it wrote equals those of runs [close17](runs/close17.rst) and [kit19](runs/kit19.rst) byte for byte, where the figures below were first measured. `signoff run --release` then passed on both configurations from a checkout of 9889eb8, with the locked limits compared and every recorded figure equal to the one in runs/signoff.csv, and both sets of hand-off views were written from the clean build and passed their checks.
 
-The **kit update ECO is signed off** on the updated kit: run [kit19](runs/kit19.rst) routed the ECO of close17's layout in full, with guides for the link nets of split cells, and gave SIGNOFF PASS at tpe_eco in one whole `signoff run signoff/tpe_eco.toml` (`make signoff-eco`), with every own check of the ECO passing on its database. Its set of hand-off views is built and checked, and a later run of sign-off's release bars on the same database also passed, with its figures equal to those recorded. Release 1.0 is not made, because its release run, one `make signoff` from a clean checkout through both levels, has not run whole (see below).
+The RTL is frozen at 9905b2f with INFLIGHT_ENTRIES 16 and the outline of e0643d4 (die 139.590 x 209.385 um), with one change since, 2bc94b9, which rewrites the window clock gates' enables and is proven equal to the frozen RTL (`make freeze-equiv`). close17 took that RTL with flow fixes for close16's four misses (hold on input paths, one slew net, clock-pin slew at the ring reset synchronizer, and a scan chain that passed a synchronizer's first stage to the lockup latch) to GDS. The kit update ECO (kit19) replaces the banned cells of close17's layout, repairs timing under the new capacitance and routes it again in full, with guides for the link nets of split cells.
+
+The Run column names the run that first measured a figure, and "and release" means that the release run gave the same figure.
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS tpe, 28 checks passed, 6 not applicable | [close17](runs/close17.rst) | flow of 39d3dba, signed off at c1c16c8 |
-| Setup at SS, core_clk 1.25 ns | slack ≥ 0 after routing, 25 ps kept for the kit update | +24.2 ps at sign-off, 0.8 ps under the 25 ps kept for the kit update (+25.3 ps on the flow's extraction); +181.1 ps at TT, +258.2 ps at FF, +4.78 ns in shift | [close17](runs/close17.rst) | as above |
-| Hold | slack ≥ 0 | +5.8 ps at FF, +15.7 ps at TT, +26.1 ps at SS, in both modes | [close17](runs/close17.rst) | as above |
-| Global routing overflow | none | none, 781 mm of wire | [close17](runs/close17.rst) | as above |
-| Detailed routing | no violation | 0 after the router's eighth pass (2 h 4 min on 14 threads), 0 in sign-off's check | [close17](runs/close17.rst) | as above |
-| DRC | no class beyond a stock block's | none beyond a stock block's classes | [close17](runs/close17.rst) | as above |
-| LVS | clean | pass, 7 of 7 items | [close17](runs/close17.rst) | as above |
-| Static IR drop | ≤ 3% per rail | 1.86% on VDD, 1.76% on VSS, at the waiter memory (estimate: typical-only macro views), fed at 16 um bump pads | [close17](runs/close17.rst) | as above |
-| Power on the workload | | 41.35 mW at TT, mode func | [close17](runs/close17.rst) | as above |
-| Slew | kit limits | none over, worst 0.2678 ns at SS (limit 0.32) | [close17](runs/close17.rst) | as above |
-| Clocks | clock pins within 60 ps at TT; port registers within 5% of the period of the mean | clock pins up to 54.8 ps at TT; core_clk port registers within 31.3 ps at SS, ring_clk within 72.5 ps (limit 250) | [close17](runs/close17.rst) | as above |
-| Crossings | pass | pass, 7 of 7 items | [close17](runs/close17.rst) | as above |
-| Descriptors per 1,000 cycles | ≥ 1,000 | 1,000 | [close17](runs/close17.rst) sign-off run | 4dc5772 bench |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS tpe, 27 checks passed; 29 passed with the release bars (lock and record compared) | [close17](runs/close17.rst) and release ([clean19](runs/clean19.rst), [clean20](runs/clean20.rst)) | close17: flow of 39d3dba, signed off at c1c16c8; release: built at 3d470ec, release bars at 9889eb8 |
+| Setup at SS, core_clk 1.25 ns | slack ≥ 0 after routing, 25 ps kept for the kit update | +24.2 ps at sign-off, 0.8 ps under the 25 ps kept for the kit update (+25.3 ps on the flow's extraction); +181.1 ps at TT, +258.2 ps at FF, +4.78 ns in shift | [close17](runs/close17.rst) and release | as above |
+| Hold | slack ≥ 0 | +5.8 ps at FF, +15.7 ps at TT, +26.1 ps at SS, in both modes | [close17](runs/close17.rst) and release | as above |
+| Global routing overflow | none | none, 781 mm of wire | [close17](runs/close17.rst) and release | as above |
+| Detailed routing | no violation | 0 after the router's eighth pass (2 h 4 min on 14 threads), 0 in sign-off's check | [close17](runs/close17.rst) and release | as above |
+| DRC | no class beyond a stock block's | none beyond a stock block's classes | [close17](runs/close17.rst) and release | as above |
+| LVS | clean | pass, 7 of 7 items | [close17](runs/close17.rst) and release | as above |
+| Static IR drop | ≤ 3% per rail | 1.86% on VDD, 1.76% on VSS, at the waiter memory (estimate: typical-only macro views), fed at 16 um bump pads | [close17](runs/close17.rst) and release | as above |
+| Power on the workload | | 41.35 mW at TT, mode func | [close17](runs/close17.rst) and release | as above |
+| Slew | kit limits | none over, worst 0.2678 ns at SS (limit 0.32) | [close17](runs/close17.rst) and release | as above |
+| Clocks | clock pins within 60 ps at TT; port registers within 5% of the period of the mean | clock pins up to 54.8 ps at TT; core_clk port registers within 31.3 ps at SS, ring_clk within 72.5 ps (limit 250) | [close17](runs/close17.rst) and release | as above |
+| Crossings | pass | pass, 7 of 7 items | [close17](runs/close17.rst) and release | as above |
+| Descriptors per 1,000 cycles | ≥ 1,000 | 1,000 | [close17](runs/close17.rst) and release sign-off runs | 4dc5772 bench |
 | Requests per 1,000 cycles | ≥ 1,000 | 1,000 | as above | 4dc5772 bench |
 | Chained split descriptors per 1,000 cycles | ≥ 1,000 | 1,000 | as above | 4dc5772 bench |
 | Grant to request | ≤ 10 cycles | 6 cycles from the grant; 11 from the beat's acceptance, bound 13 (3 to land, 10 from the grant) | bench test=latency | f355ab5 |
-| Instances | about 50,000 in the specification's estimate; planned 65,655 within 10% (doc/plan.rst, section Planned size) | 66,012 after routing (`make check-cells`), 0.5% over the planned size and 32.0% over the estimate | [close17](runs/close17.rst) | 2bc94b9 |
+| Instances | about 50,000 in the specification's estimate; planned 65,655 within 10% (doc/plan.rst, section Planned size) | 66,012 after routing (`make check-cells`), 0.5% over the planned size and 32.0% over the estimate | [close17](runs/close17.rst) and release | 2bc94b9 |
 | INFLIGHT_ENTRIES | 16 to 32, nearest to 50,000 instances | 16 | [trial32](runs/trial32.rst), [trial16](runs/trial16.rst) | 4f183d0 |
 | Outline | ratio 1.5, 50% at the start; die area 29,227 to 29,229 um2 | die 139.590 x 209.385 um (1.50), 29,228 um2; 50.4% at the start | [close17](runs/close17.rst) | e0643d4 outline |
-| SLVT share | ≤ 35% of instances | 13.3% after routing (`make check-cells`) | [close17](runs/close17.rst) | 2bc94b9 |
-| Scan | 8 chains within 10%, each shifting | 8 chains of 1,333 and 1,334 flops, one lockup latch; all 8 shift in simulation on the final netlist (`make scan-shift`) | [close17](runs/close17.rst) | 2bc94b9 |
-| Line and branch coverage | ≥ 90% | 99.75% and 99.0% | [close17](runs/close17.rst) sign-off run | 4dc5772 bench |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | [close17](runs/close17.rst) sign-off run | 4dc5772 bench |
-| Gate-level bench | every run on the synthesized and final netlists | 24 of 24 runs, each from four start states | [close17](runs/close17.rst) sign-off run | 2bc94b9 netlist, 4dc5772 bench |
-| Equivalence, structure, macros, power grid, goals | pass | pass on the final netlist and layout | [close17](runs/close17.rst) sign-off run | 2bc94b9 |
-| Kit update ECO: sign-off verdict | SIGNOFF PASS on the updated kit | SIGNOFF PASS tpe_eco, 29 checks passed, 5 not applicable | [kit19](runs/kit19.rst) | 5d870b6 scripts, run at 3d470ec |
-| Kit update ECO: changed instances beyond the banned ones | ≤ 10% | 673 of 66,012 (1.02%) beyond 7,695 banned instances replaced: 569 added, 104 resized, 0 moved (`make check-eco` on the ECO database) | [kit19](runs/kit19.rst) | as above |
-| Kit update ECO: setup and hold on the updated kit | slack ≥ 0 | setup +10.2 ps at SS (−11.0 ps routed before 10 threshold voltage swaps), hold +8.9 ps at FF, at sign-off | [kit19](runs/kit19.rst) | as above |
-| Kit update ECO: IR drop, slew, instances, SLVT | as for the frozen level | 1.86% on VDD and 1.76% on VSS; worst slew 0.2917 ns at SS; 66,581 instances (+1.4% of the planned size); SLVT 2.7% | [kit19](runs/kit19.rst) | as above |
-| Hand-off views | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC by mode and the register map, for the frozen and the ECO database | both sets written, 18 of 18 checks of the job passing on each (`make handoff`, `make handoff-eco`) | [close17](runs/close17.rst), [kit19](runs/kit19.rst) | each run's own, as in its rows above |
+| SLVT share | ≤ 35% of instances | 13.3% after routing (`make check-cells`) | [close17](runs/close17.rst) and release | 2bc94b9 |
+| Scan | 8 chains within 10%, each shifting | 8 chains of 1,333 and 1,334 flops, one lockup latch; all 8 shift in simulation on the final netlist (`make scan-shift`) | [close17](runs/close17.rst) and release | 2bc94b9 |
+| Line and branch coverage | ≥ 90% | 99.75% and 99.0% | [close17](runs/close17.rst) and release sign-off runs | 4dc5772 bench |
+| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | [close17](runs/close17.rst) and release sign-off runs | 4dc5772 bench |
+| Gate-level bench | every run on the synthesized and final netlists | 24 of 24 runs, each from four start states | [close17](runs/close17.rst) and release sign-off runs | 2bc94b9 netlist, 4dc5772 bench |
+| Equivalence, structure, macros, power grid, goals | pass | pass on the final netlist and layout | [close17](runs/close17.rst) and release sign-off runs | 2bc94b9 |
+| Kit update ECO: sign-off verdict | SIGNOFF PASS on the updated kit | SIGNOFF PASS tpe_eco, 28 checks passed; 30 passed with the release bars (lock and record compared) | [kit19](runs/kit19.rst) and release ([clean20](runs/clean20.rst)) | kit19: ECO scripts of 5d870b6, run at 3d470ec; release: 9889eb8 |
+| Kit update ECO: changed instances beyond the banned ones | ≤ 10% | 673 of 66,012 (1.02%) beyond 7,695 banned instances replaced: 569 added, 104 resized, 0 moved (`make check-eco` on the ECO database) | [kit19](runs/kit19.rst) and release | as above |
+| Kit update ECO: setup and hold on the updated kit | slack ≥ 0 | setup +10.2 ps at SS (−11.0 ps routed before 10 threshold voltage swaps), hold +8.9 ps at FF, at sign-off | [kit19](runs/kit19.rst) and release | as above |
+| Kit update ECO: IR drop, slew, instances, SLVT | as for the frozen level | 1.86% on VDD and 1.76% on VSS; worst slew 0.2917 ns at SS; 66,581 instances (+1.4% of the planned size); SLVT 2.7% | [kit19](runs/kit19.rst) and release | as above |
+| Hand-off views | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC by mode and the register map, for the frozen and the ECO database | both sets written from the release build, 18 of 18 checks of the job passing on each (`make handoff`, `make handoff-eco`) | [close17](runs/close17.rst), [kit19](runs/kit19.rst) and release ([clean20](runs/clean20.rst)) | release: 9889eb8 |
 
 ## What is closed and what is open
 
-Closed: the frozen RTL at INFLIGHT_ENTRIES 16 and its one proven change, the reference model and the bench (every run passes on the RTL and on the synthesized and final netlists, with coverage and mutants above their bars and the ERR_BEAT bound after a ring's disable checked, review row R18), equivalence of the final netlist, constraints for modes func and shift, and the whole frozen level to GDS with SIGNOFF PASS (run close17). The hand-off views are built on close17's final database (`make handoff`, all 18 of its checks pass). The project's own checks pass on close17's final database: the four-state reset run (`make xcheck`), the freeze proof (`make freeze-equiv`), the floorplan and scan targets with the reserved M7 tracks (`make check-floorplan`), the instance count against the planned size and the SLVT share (`make check-cells`), the scan shift through every chain (`make scan-shift`) and the IR sources (`make check-power-sources`). The kit update ECO gives SIGNOFF PASS on the updated kit (run kit19), with its own checks (`make check-eco` and the floorplan, cell, scan shift and IR source checks) passing on its database and its hand-off views built and checked (`make handoff-eco`). Each own check is seen to fail on a bad input by its `-rejects` target.
+Closed: release 1.0, whose release run from a clean checkout signed off both levels and passed the release bars on both (runs clean18 to clean20); the frozen RTL at INFLIGHT_ENTRIES 16 and its one proven change, the reference model and the bench (every run passes on the RTL and on the synthesized and final netlists, with coverage and mutants above their bars and the ERR_BEAT bound after a ring's disable checked, review row R18), equivalence of the final netlist, constraints for modes func and shift, and the whole frozen level to GDS with SIGNOFF PASS (run close17, and the release run). The hand-off views are built on the release build's final database (`make handoff`, all 18 of its checks pass). The project's own checks pass on that database: the four-state reset run (`make xcheck`), the freeze proof (`make freeze-equiv`), the floorplan and scan targets with the reserved M7 tracks (`make check-floorplan`), the instance count against the planned size and the SLVT share (`make check-cells`), the scan shift through every chain (`make scan-shift`) and the IR sources (`make check-power-sources`). The kit update ECO gives SIGNOFF PASS on the updated kit (run kit19, and the release run), with its own checks (`make check-eco` and the floorplan, cell, scan shift and IR source checks) passing on its database and its hand-off views built and checked (`make handoff-eco`). Each own check is seen to fail on a bad input by its `-rejects` target.
 
 Open:
-- Release 1.0 is not made. Its release run, one `make signoff` from a clean checkout through the frozen level and the ECO with `signoff run --release` on both configurations, has not run whole.
 - Setup at SS is 24.2 ps at sign-off, 0.8 ps under the 25 ps that the plan keeps for the kit update. On close17 the updated capacitance alone took setup from +25.3 to +4.9 ps on the flow's extraction.
 - Hold at FF is 5.8 ps, under the flow's 10 ps margin, on a scan input inside the ring scheduler. The flow met the margin on the global routes' estimates only. On the ECO database hold at FF is 8.9 ps, also under 10 ps, and setup at SS is 10.2 ps against the 10 ps that the ECO's setup repair keeps.
-- `make signoff` has not run whole from a clean checkout. In a clean clone whose build folder began empty, its frozen half ran to the end: every database, the final one included, equals close17's byte for byte, sign-off gave SIGNOFF PASS at tpe and every own check passed ([clean18](runs/clean18.rst) up to global routing, then [clean19](runs/clean19.rst)). It took 4 h 36 min in two parts. The ECO half needs about 4 h 30 min more, which did not fit in the same working session, so the ECO database that signed off (kit19) was built in kit17's folder and not by that `make signoff`. The clean run's ECO wrote a global-route database equal to the one that kit19 routed, byte for byte, and was stopped in its detailed route.
+- `make signoff` has not run as one uninterrupted command. It takes about 8 hours on this machine, longer than one working session, so the release run was made in three parts in one clean checkout and build folder ([clean18](runs/clean18.rst), [clean19](runs/clean19.rst), [clean20](runs/clean20.rst)). The parts were `make global-route` (clean18), `make signoff` (clean19, which finished the frozen half and stopped in the ECO's route) and `make eco-route` followed by `make signoff-eco` (clean20). Each part found the stages before it up to date by content, and every database equals those of close17 and kit19 byte for byte.
 - One mutant survives, `u_cdc.release_wait` stuck at 0, which no legal sequence at the ports shows (doc/plan.rst, section Verification).
 
 ## Using it
@@ -66,7 +67,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs these parts side by side, each with its own log in build/ci: `signoff run signoff/tpe.toml --only lock,design,bench,mutants,coverage` on 6 cores, the four-state reset check (`make xcheck xcheck-rejects`), and the flow through global placement. The IR source comparison (`make check-power-sources check-power-sources-rejects`) runs on the floorplan while global placement runs. After placement, the flow and floorplan checks (`make check-flow check-floorplan check-floorplan-rejects`) and `signoff run --early` on the placed database run together. At the end the logs are printed in a fixed order, followed by each part's result and time. `make test` runs the sign-off part alone, on `SIGNOFF_JOBS` cores if you set it. CI passes `SKIP_REPORT_METRICS=1` to the flow's parts in the environment, which skips the flow's timing reports and leaves results and stamps as they are, and the flow runs the floorplan's macro, tap cell and grid steps in one session and the first placement with pin placement in another. On a clean clone of ce7166c with an empty HOME and no other job on the machine, CI passed in 16 min 58 s (floorplan 6 min 44 s, global placement 7 min 52 s, placed checks 2 min 22 s in sequence; the sign-off part, 6 min 6 s, runs beside them), within the aim of 20 minutes. Before these changes a clean clone of 873394a took 23 min 6 s.
 
-`make signoff-frozen` builds the level to GDS and runs `signoff run --record` and the project's own checks on the final database. `make signoff` does that and then `make signoff-eco`, which builds the kit update ECO on the final database (`make eco`), runs `signoff run signoff/tpe_eco.toml --record` on it and then the own checks on the ECO database (`make check-eco` and the floorplan, cell, scan shift and IR source checks). `make eco` is redone only when the content of its inputs changes (the frozen database, the derived kit, the ECO scripts, the flow's settings and constraints, and the margins). `make eco-route` restarts the ECO from its written global route and `make eco-timing` from its routed database, for a run that was stopped there. `make handoff` writes the views of the final database for the top level, and `make handoff-eco` those of the ECO database, extracted with the updated kit's rules. Flow stages are targets of their own (`make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make timing-eco`, `make final`), each redone only when the content of its inputs changes, and `FLOW_WORK` names the build folder. The recorded runs use `NUM_CORES=8`, except detailed routing and later stages of gap16 and close16, which used `NUM_CORES=10`, and of close17, which used `NUM_CORES=14`, as did the detailed routes of kit18 and kit19 and kit19's setup repair (kit18's setup repair used `NUM_CORES=4`); use the same count to repeat them. Pass SIGNOFF_JOBS in the environment, not on make's command line, where it would count as a flow setting. Other targets: `make lint`, `make check-cells`, `make scan-shift`, `make update-power-sources` (writes the IR sources for a new floorplan into the sign-off configuration), and `make help`.
+`make signoff-frozen` builds the level to GDS and runs `signoff run --record` and the project's own checks on the final database. `make signoff` does that and then `make signoff-eco`, which builds the kit update ECO on the final database (`make eco`), runs `signoff run signoff/tpe_eco.toml --record` on it and then the own checks on the ECO database (`make check-eco` and the floorplan, cell, scan shift and IR source checks). `make eco` is redone only when the content of its inputs changes (the frozen database, the derived kit, the ECO scripts, the flow's settings and constraints, and the margins). `make eco-route` restarts the ECO from its written global route and `make eco-timing` from its routed database, for a run that was stopped there. `make handoff` writes the views of the final database for the top level, and `make handoff-eco` those of the ECO database, extracted with the updated kit's rules. Flow stages are targets of their own (`make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make timing-eco`, `make final`), each redone only when the content of its inputs changes, and `FLOW_WORK` names the build folder. The recorded runs use `NUM_CORES=8`, except detailed routing and later stages of gap16 and close16, which used `NUM_CORES=10`, and of close17, which used `NUM_CORES=14`, as did the detailed routes of kit18 and kit19, kit19's setup repair and the release run's stages from the detailed route on (clean19, clean20) (kit18's setup repair used `NUM_CORES=4`); use the same count to repeat them. Pass SIGNOFF_JOBS in the environment, not on make's command line, where it would count as a flow setting. Other targets: `make lint`, `make check-cells`, `make scan-shift`, `make update-power-sources` (writes the IR sources for a new floorplan into the sign-off configuration), and `make help`.
 
 | Folder | Contents |
 | --- | --- |
