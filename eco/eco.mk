@@ -15,8 +15,9 @@ eco_flow_vt   = $(patsubst %VT,%,$(shell sed -n -E 's/^export +ASAP7_USE_VT *= *
 eco_dont_use  = $(shell sed -n -E 's/^override +export +DONT_USE_CELLS *= *//p' $(FLOW_CONFIG))
 eco_env       = ECO_FROZEN=$(ECO_FROZEN_RESULTS) ECO_KIT=$(ECO_KIT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
                 ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-eco_flow_make = $(eco_env) $(FLOW_MAKE) FLOW_VARIANT=eco RCX_RULES=$(abspath $(ECO_KIT))/rcx_patterns.rules \
-                LAYER_PARASITICS_FILE=$(abspath $(ECO_KIT))/setRC.tcl
+# Run every ECO session on the detailed route's pinned thread count
+eco_flow_make = $(eco_env) $(FLOW_MAKE) NUM_CORES=$(flow_route_threads) FLOW_VARIANT=eco \
+                RCX_RULES=$(abspath $(ECO_KIT))/rcx_patterns.rules LAYER_PARASITICS_FILE=$(abspath $(ECO_KIT))/setRC.tcl
 
 .PHONY: eco-help
 eco-help:

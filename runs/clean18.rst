@@ -51,7 +51,7 @@ Sign-off's release bars on close17
 
 ``signoff run signoff/tpe.toml -D results=build/close17/results/asap7/tpe/base
 --release -j 6`` ran on close17's final database at 654b066, beside kit17,
-in 44 minutes:
+in 43 minutes:
 
 .. code-block:: text
 
@@ -71,6 +71,9 @@ up to global routing are up to date by content and are not run again.
 
 In a later session the clean checkout was brought to a12b19f, where
 ``make global-route NUM_CORES=14`` found every stage up to date, and
-``make final NUM_CORES=14`` was started. It was stopped 18 minutes into the
-router's first pass to leave the machine to run kit18's routes, which the
-two routers' memory (about 28 GB each) does not allow side by side.
+``make final NUM_CORES=14`` was started, beside kit18's setup repair (4
+threads) and then its sign-off run (6 jobs). The router's first pass left
+19,802 violations, as close17's did, in 29 min 30 s. The run was stopped
+54 min 30 s after its start, about 19 minutes into the router's second pass,
+to leave the machine to run kit18's routes, which the two routers' memory
+(about 28 GB each) does not allow side by side.

@@ -7,23 +7,29 @@ which a clean clone of f385583 with an empty build folder had built every
 stage up to global routing. The checkout was brought to 3d470ec, whose
 frozen flow inputs equal f385583's, and ``make signoff NUM_CORES=14`` with
 ``SIGNOFF_JOBS=8`` was started in it. Every stage up to global routing was
-up to date by content, so make began with the detailed route. The route ran
-beside run kit19's setup repair, sign-off and hand-off, and the sign-off
-beside kit19's release bars.
+up to date by content, so make began with the detailed route. Every step
+but the own checks shared the machine with steps of run kit19:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Time
+     - Beside it
    * - Detailed route (14 threads)
-     - 2 h 12 min (peak 30.6 GB)
-   * - Timing ECO stage, final, report and GDS
+     - 2 h 12 min, of which 2 h 7 min routing with 23 h 23 min of CPU time
+       (peak 30.6 GB)
+     - kit19's setup repair (14 threads) for the first 26 minutes, then its
+       report and GDS, sign-off run (4 jobs) and hand-off views (4 threads)
+   * - Timing ECO stage, final, report and GDS (14 threads)
      - 36 min (27 min for the timing ECO stage)
+     - kit19's release bars (4 jobs)
    * - ``signoff run signoff/tpe.toml --record`` (8 jobs)
      - 29 min, SIGNOFF PASS
+     - kit19's release bars for the first 21 minutes
    * - Own checks
      - 7 min, all passed
+     - no other run
 
 Every database equals run close17's byte for byte, the final one
 included:
@@ -96,10 +102,10 @@ The ECO half
 
 ``make signoff`` then went on to ``make signoff-eco``, which derived the
 updated kit (its banned list, replacements, RC table and extraction rules
-equal kit17's byte for byte) and began the ECO on the final database.
-The ECO wrote its global-route database at 14 minutes, and that database
-equals kit17's byte for byte, which is the one that run kit19 routed and
-signed off:
+equal kit17's byte for byte) and began the ECO on the final database. The ECO
+wrote its global-route database after 15 minutes on 14 threads, with no other
+run beside it, and that database equals kit17's byte for byte, which is the
+one that run kit19 routed and signed off:
 
 .. code-block:: text
 
@@ -120,7 +126,7 @@ Not done
 
 The ECO half of this ``make signoff`` has not run to its end, so no single
 ``make signoff`` from a clean checkout has yet built and signed off both
-levels. The frozen half took 4 h 36 min in all (70 min up to global routing
-in clean18, 3 h 26 min from the detailed route to the end of the own checks
-here, beside other runs). By kit19's times the ECO half needs about 4 h 30
-min more on this machine.
+levels. The frozen half took 4 h 34 min in all, 70 min up to global routing
+in clean18 and 3 h 24 min here from the detailed route to the end of the own
+checks, most of it beside other runs as listed. Run clean20 finished the
+ECO half.

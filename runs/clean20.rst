@@ -20,33 +20,41 @@ follows the ECO:
    * - Step
      - Command
      - Time
+     - Beside it
    * - Detailed route, setup repair, report and GDS of the ECO
      - ``make eco-route NUM_CORES=14``
-     - 2 h 38 min, of which 2 h 7 min for the route session (peak 28.2 GB)
+     - 2 h 38 min, of which 2 h 7 min for the route session (2 h 3 min
+       routing with 22 h 35 min of CPU time, peak 28.2 GB)
+     - the frozen release bars (4 jobs) for the route's first 64 minutes,
+       then the frozen hand-off views (4 threads) for 17 minutes
    * - Whole sign-off run on the updated kit and the ECO's own checks
      - ``SIGNOFF_JOBS=8 make signoff-eco NUM_CORES=14``
      - 35 min, SIGNOFF PASS, own checks passed
+     - the ECO's release bars (6 jobs)
    * - Reject check of the ECO check
      - ``make check-eco-rejects``
      - 55 s, both bad copies rejected
+     - the ECO's release bars
    * - Hand-off views of the frozen database
      - ``make handoff NUM_CORES=4``
      - 16 min 46 s, all 18 checks passed
+     - the ECO's route (14 threads)
    * - Hand-off views of the ECO database
      - ``make handoff-eco NUM_CORES=4``
      - 10 min 45 s, all 18 checks passed
+     - no other run
    * - Release bars on the frozen database
      - ``signoff run signoff/tpe.toml -D results=... --release -j 4``
      - 64 min, SIGNOFF PASS
+     - the ECO's route (14 threads)
    * - Release bars on the ECO database
      - ``signoff run signoff/tpe_eco.toml -D frozen=... -D eco=... -D kit=... --release -j 6``
      - 39 min, SIGNOFF PASS
+     - the ECO's sign-off run (8 jobs) and reject check
 
 The release bars ran from a second checkout of 9889eb8 inside the project's
 folder, where sign-off finds the locked limits and compares them, on the
-databases of the clean build folder. The frozen release bars and the
-frozen hand-off ran beside the ECO's route, and the ECO's release bars
-beside its sign-off run.
+databases of the clean build folder.
 
 ECO route
 =========
@@ -170,32 +178,85 @@ found up to date by content and not run again:
      - Command
      - Part
      - Time
+     - Beside it
    * - clean18
      - f385583
      - ``make global-route NUM_CORES=8``
      - synthesis to global routing of the frozen level
      - 70 min
+     - the kit17 ECO (8 threads)
    * - clean19
      - 3d470ec
      - ``make signoff NUM_CORES=14``
      - detailed route to sign-off and own checks of the frozen level, then
        the ECO to its global route
-     - 3 h 26 min and 14 min
+     - 3 h 24 min and 15 min
+     - kit19's setup repair (14 threads), sign-off run (4 jobs), hand-off
+       views (4 threads) and release bars (4 jobs) in the first 3 h 9 min
    * - clean20
      - 9889eb8
      - ``make eco-route NUM_CORES=14``, ``make signoff-eco``
      - detailed route of the ECO to its sign-off and own checks
      - 3 h 13 min
+     - the release bars (4 and 6 jobs) and the frozen hand-off views (4
+       threads)
 
-The whole adds up to about 8 h 3 min of work on this machine, longer than
-one working session, and leaves out the time of the routes that were
-stopped. The frozen flow's inputs at 3d470ec equal those of f385583, as the
-stamps and the equal databases show, and the ECO ran only at 3d470ec and
-9889eb8, which differ in records and documents alone.
+The parts add up to 8 h 2 min on this machine and leave out the time of the
+routes that were stopped. The frozen flow's inputs at 3d470ec equal those of
+f385583, as the stamps and the equal databases show, and the ECO ran only at
+3d470ec and 9889eb8, which differ in records and documents alone.
+
+The release run's two detailed route stages took 4 h 19 min of the 8 h 2 min.
+The logs give each route's own time and CPU time, and show which of the
+project's runs shared the machine with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Run
+     - Router's time
+     - CPU time
+     - Beside it
+   * - Frozen level
+     - close17
+     - 2 h 4 min
+     - 25 h 12 min
+     - a one-thread check for 9 minutes
+   * - Frozen level, the same route
+     - clean19
+     - 2 h 7 min
+     - 23 h 23 min
+     - kit19's setup repair, sign-off run and hand-off views
+   * - ECO, link nets without guides
+     - kit18
+     - 1 h 52 min
+     - 23 h 14 min
+     - no other run
+   * - ECO
+     - kit19
+     - 1 h 56 min
+     - 23 h 17 min
+     - no other run
+   * - ECO, the same route
+     - clean20
+     - 2 h 3 min
+     - 22 h 35 min
+     - the frozen release bars and hand-off views
+
+Every route used between 22 h 35 min and 25 h 12 min of CPU time on 14
+threads, whether another of the project's runs shared the machine or not. The
+same route took 4 and 7 minutes longer beside other runs (clean19 against
+close17, clean20 against kit19), so the runs beside it explain little of its
+time. The logs record no other load on the machine, so they do not show why a
+route needs that much CPU time here.
 
 Not done
 ========
 
-``make signoff`` has not run as a single uninterrupted command, because it
-takes longer than one working session here. The release bars rebuilt
+``make signoff`` has not run as a single uninterrupted command, because the
+release run was made in parts over three working sessions. The release run of
+1.1 is to be made alone, as one ``make signoff``, and recorded. A clean
+``make signoff`` alone is expected to take about 3 h 20 min, with about 46
+minutes for the frozen level's detailed route. The release bars rebuilt
 nothing and judged the clean build's databases.

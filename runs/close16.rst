@@ -176,8 +176,9 @@ among the worst paths.
 Detailed routing and the timing ECO
 ===================================
 
-The router finished with no violation in 2 h 26 min on 10 threads, with a
-peak of 28.0 GB.
+The router finished with no violation in 2 h 26 min on 10 threads, with
+22 h 36 min of CPU time and a peak of 28.0 GB, beside the kit16 ECO trial
+(4 threads) for its first 78 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +220,8 @@ Sign-off
 ``make signoff-frozen FLOW_WORK=build/close16 NUM_CORES=10`` with
 SIGNOFF_JOBS=10 in the environment found every flow stage up to date and ran
 ``signoff run signoff/tpe.toml --record`` in both modes at SS, TT and FF in
-29 minutes, then the project's own checks.
+29 minutes, beside the hand-off views (2 threads), a one-thread IR check and
+short analysis sessions, then the project's own checks.
 
 .. code-block:: text
 

@@ -13,8 +13,12 @@ database on. It was built with
 global routing again from 2e274bb, and
 ``make final FLOW_WORK=build/close17 NUM_CORES=14`` from 87af0a6. The stages
 after routing read the scripts of 39d3dba, the ones on disk when they
-started. At 39d3dba every stage's inputs are the ones this run used, and
-``make signoff-frozen`` found every stage up to date.
+started. The stages up to the first global routing ran beside two ECO trials
+on close16's databases (4 and 5 threads) and CI speed trials (2 threads).
+Global routing again and the flow stages after it had no other run of the
+project beside them, but for a one-thread timing check during the detailed
+route's first 9 minutes. At 39d3dba every stage's inputs are the ones this
+run used, and ``make signoff-frozen`` found every stage up to date.
 
 Causes and fixes
 ================
@@ -120,8 +124,12 @@ sign-off read 29.1 ps.
 Detailed routing and the timing ECO
 ===================================
 
-The router finished with no violation in 2 h 4 min on 14 threads, with a
-peak of 29.4 GB (close16: 2 h 26 min on 10 threads, 28.0 GB).
+The router finished with no violation in 2 h 4 min on 14 threads, with
+25 h 12 min of CPU time and a peak of 29.4 GB, beside only the one-thread
+check for its first 9 minutes. close16's router took 2 h 26 min on 10
+threads, with 22 h 36 min of CPU time and 28.0 GB, beside the kit16 ECO trial
+(4 threads) for its first 78 minutes. Each count below is the router's own
+at the end of its pass (DRT-0199):
 
 .. list-table::
    :header-rows: 1
@@ -133,9 +141,9 @@ peak of 29.4 GB (close16: 2 h 26 min on 10 threads, 28.0 GB).
      - 3
      - 4 to 7
    * - close17
-     - 13,656
-     - 2,152
-     - 1,352
+     - 19,802
+     - 2,570
+     - 1,553
      - 47
      - 4, 3, 3, 0
    * - close16
@@ -168,7 +176,8 @@ Sign-off
 ``make signoff-frozen FLOW_WORK=build/close17 NUM_CORES=14`` with
 SIGNOFF_JOBS=14 in the environment found every flow stage up to date and ran
 ``signoff run signoff/tpe.toml --record`` in both modes at SS, TT and FF in
-23 minutes, with signoff/pending empty:
+23 minutes, beside the hand-off views (2 threads), with signoff/pending
+empty:
 
 .. code-block:: text
 

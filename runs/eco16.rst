@@ -28,8 +28,10 @@ figures as sign-off before repair:
    Route repair: 439 nets to route again
 
 The hold buffers serve only the 10 ps margin, since sign-off's hold already
-passes. The router's first pass (8 threads) took 44 minutes and left 1,653
-violations, most of them M1 and M2 spacing beside the new cells:
+passes. The router's first pass (8 threads) took 44 minutes, with 5 h 36 min
+of CPU time, while gap16's hand-off views (4 threads) and two trials on 2
+threads also ran, and left 1,653 violations, most of them M1 and M2 spacing
+beside the new cells:
 
 .. code-block:: text
 

@@ -65,7 +65,8 @@ Detailed routing
 
 The router ran from this run's global routes on 10 threads
 (`make route FLOW_WORK=build/r4 NUM_CORES=10`) and finished in 2 h 25 min
-with no violation. The banks' 0.48 um gap removed the two M4 spacing
+with 22 h 23 min of CPU time and no violation, with no other run of the
+project beside it. The banks' 0.48 um gap removed the two M4 spacing
 violations that grant16's router could not clear.
 
 .. list-table::
@@ -88,7 +89,7 @@ violations that grant16's router could not clear.
      - 2,928
      - 1,959
      - 59
-     - 4, 3, 3, then 2 to pass 64
+     - 4, 3, 3, then 2 to the last pass (8 after pass 17)
 
 .. code-block:: text
 

@@ -80,8 +80,10 @@ Detailed routing
 ================
 
 The route stage ran the router's stock 64 passes on 10 threads (`make route
-FLOW_WORK=build/r3 NUM_CORES=10`), the only run on the machine then. The
-violations fell to a handful by the fifth pass:
+FLOW_WORK=build/r3 NUM_CORES=10`). Two repair trials on route16's routed
+database (4 threads each, the first with a router of its own) ran beside its
+first 25 minutes and for 32 minutes of its second and third passes. The violations fell
+to a handful by the fifth pass:
 
 .. list-table::
    :header-rows: 1

@@ -73,7 +73,9 @@ Not done
 ========
 
 Detailed routing covers the whole die in its first pass however few nets
-changed, about 75 minutes a pass at 4 threads and over 12 GB. It was stopped
-while free memory fell to 7 GB beside close16's router. The ECO repairs to
-10 ps of setup and 0 ps of hold margin, against the flow's 25 and 10 ps.
-The final ECO is to run on close16's database once that is signed off.
+changed. On 4 threads beside close16's router (10 threads) the first tenth of
+the pass took 7 min 35 s at 8.8 GB in the attempt whose log is kept, which
+puts a pass at about 75 minutes. It was stopped while free memory fell to 7 GB
+beside close16's router. The ECO repairs to 10 ps of setup and 0 ps of hold
+margin, against the flow's 25 and 10 ps. The final ECO is to run on close16's
+database once that is signed off.

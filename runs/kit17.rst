@@ -7,8 +7,10 @@ signed-off layout, with the scripts of f385583 (``make eco
 FLOW_WORK=build/eco17 ECO_FROZEN=build/close17/results/asap7/tpe/base
 NUM_CORES=8``, setup margin 10 ps, hold margin 10 ps). No other router ran
 beside it, because its detailed routing needs about as much memory as a full
-route (27.2 GB at its peak here). It was stopped in its third routing
-attempt, so it has no routed database, GDS or sign-off run.
+route (27.2 GB at its peak here). Run clean18 (8 threads) ran beside its first
+70 minutes, and sign-off's release bars on close17 (6 jobs) for 43 minutes
+later on. It was stopped in its third routing attempt, so it has no routed
+database, GDS or sign-off run.
 
 Derived kit
 ===========
@@ -82,7 +84,7 @@ Detailed routing
 
 The ECO routed the 2,197 nets whose pins changed or moved and kept every
 other wire. The router took 56 minutes for its first pass on 8 threads and
-about 50 for the second, and stopped 12 minutes into the third:
+54 for the second, and stopped 12 minutes into the third:
 
 .. code-block:: text
 
@@ -118,13 +120,13 @@ more than the session had left, so the run was stopped at 4 h 55 min.
      - Pass 1
      - Pass 2
    * - 1 (changed nets only)
-     - 7,386 violations, 56 min
-     - 1,317, about 50 min
-     - DRT-1231 at 40%
+     - 7,386 violations, 56 min (7 h 6 min of CPU time)
+     - 1,317, 54 min (6 h 53 min)
+     - DRT-1231 at 40%, after 12 min
    * - 2 (and _006504_)
-     - 8,696, 57 min
-     - 2,619, about 50 min
-     - DRT-1231 at 90%
+     - 8,696, 50 min (6 h 23 min)
+     - 2,619, 47 min (6 h 0 min)
+     - DRT-1231 at 90%, after 31 min
 
 Fix
 ===
@@ -136,8 +138,9 @@ kit17's global routes 66,564 of the 66,758 signal nets have guides. The 194
 without are the split cells' internal nets. This record took it that the
 router would route them without guides, as the incremental route was thought
 to have done. That was never seen, because no route of this run finished, and
-run kit18 found the router leaving all 194 unrouted. close17's full route took 2 h 4 min on 14 threads,
-about what one incremental attempt took here on 8.
+run kit18 found the router leaving all 194 unrouted. close17's full route
+took 2 h 4 min on 14 threads, about what one incremental attempt took here
+on 8.
 
 The new form ran once on close17 (``make eco`` at ace867f, 14 threads) as
 far as the first pass of its detailed routing. Every figure up to the repair

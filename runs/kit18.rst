@@ -7,10 +7,12 @@ signed-off layout. It starts from kit17's written global-route database
 (6_eco_grt.odb of the scripts of ace867f, every signal wire destroyed), so
 the derived kit, the replacements and the repair before routing are kit17's
 (7,695 banned instances replaced, 481 of them split, 94 threshold voltage
-swaps, 86 hold and 2 slew buffers). It was built in kit17's folder. The
-detailed routes ran on 14 threads with no other job on the machine, and the
-setup repair and the sign-off run shared it with clean18's router for a
-while:
+swaps, 86 hold and 2 slew buffers). It was built in kit17's folder. The full
+detailed route ran on 14 threads with no other run of the project beside it.
+The setup repair shared the machine with clean18's detailed route (14
+threads) throughout and the sign-off run for its first 13 minutes, and the
+first of the two later tries at routing (14 threads) shared it with that
+sign-off run for about half an hour:
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +22,8 @@ while:
      - Time
    * - Full detailed route
      - ``make eco-route`` at ace867f
-     - 2 h 4 min, of which 1 h 52 min routing (peak 28.4 GB)
+     - 2 h 4 min, of which 1 h 52 min routing (23 h 14 min of CPU time, peak
+       28.4 GB)
    * - Setup repair on the routed design
      - ``make eco-timing`` at d8e29a9 (4 threads)
      - 38 min with the final report and GDS

@@ -17,7 +17,8 @@ after it are those of 5d870b6, and the run was made at 3d470ec:
      - Time
    * - Full detailed route, setup repair, report and GDS
      - ``make eco-route NUM_CORES=14``
-     - 2 h 33 min, of which 1 h 56 min routing (peak 29.0 GB)
+     - 2 h 33 min, of which 1 h 56 min routing (23 h 17 min of CPU time, peak
+       29.0 GB)
    * - Whole sign-off run and own checks
      - ``SIGNOFF_JOBS=4 make signoff-eco``
      - 1 h 15 min, SIGNOFF PASS
@@ -32,9 +33,11 @@ after it are those of 5d870b6, and the run was made at 3d470ec:
      - 56 min, SIGNOFF PASS
 
 Every command also takes ``FLOW_WORK=build/eco17
-ECO_FROZEN=build/close17/results/asap7/tpe/base``. The route ran alone on
-the machine. The setup repair, the sign-off run and the hand-off shared it
-with the detailed route of a clean build of the frozen level (14 threads).
+ECO_FROZEN=build/close17/results/asap7/tpe/base``. The route had no other
+run of the project beside it. The setup repair, the sign-off run and the
+hand-off shared the machine with the detailed route of a clean build of the
+frozen level (14 threads), and the release bars shared it with that build's
+timing ECO and final stages (14 threads) and its sign-off run (8 jobs).
 
 Route
 =====
@@ -176,7 +179,7 @@ Release bars
 
 ``signoff run signoff/tpe_eco.toml --release -j 4`` ran on the same
 database from a checkout of ac80e2e, which holds the run's recorded figures,
-in 56 minutes, beside the clean build's sign-off run:
+in 56 minutes, beside the clean build's timing ECO, final and sign-off:
 
 .. code-block:: text
 

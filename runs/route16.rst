@@ -80,14 +80,15 @@ design.
 Detailed routing
 ================
 
-The first detailed route ran the router's stock 64 passes on 8 threads. Its
-first pass took 59 minutes and left 24,876 violations, and the second pass
-began with 31,907 and took 18 minutes for its first fifth, so the run was
-stopped; at that pace the router would not finish in a working day. The route
-stage now takes `DETAILED_ROUTE_END_ITERATION` from make's command line, and
-the run was started again from the global routes with
-`DETAILED_ROUTE_END_ITERATION=1`, which the router counts as its first two
-passes.
+The first detailed route ran the router's stock 64 passes on 8 threads, beside
+a hand-off trial (4 threads) for its first few minutes only. Its first pass
+took 59 minutes and left 31,907 violations by the router's count at the end of
+the pass (24,876 before that count), and the second pass took 18 minutes for
+its first fifth, so the run was stopped; at that pace the router would not
+finish in a working day. The route stage now takes
+`DETAILED_ROUTE_END_ITERATION` from make's command line, and the run was
+started again from the global routes with `DETAILED_ROUTE_END_ITERATION=1`,
+which the router counts as its first two passes.
 
 .. code-block:: text
 
@@ -103,7 +104,8 @@ Pin access found an access point for every one of the 229,054 standard-cell
 pins and all 894 macro pins, so the violations do not come from unreachable
 pins.
 
-The second run's two passes took 2 hours 16 minutes and left 6,623
+The second run's two passes took 2 h 11 min (55 and 76 minutes, 16 h 52 min
+of CPU time), beside a 10-minute sign-off rehearsal, and left 6,623
 violations, which the router's report sorts as below. Nearly all are spacing
 and end-of-line rules on M2 and M3, where cell pins are reached, and 40% lie
 in the south strip below y = 40 um, between x = 20 and 100 um, under the bank

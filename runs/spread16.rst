@@ -83,7 +83,7 @@ threads, on this run's clock tree database without the global route repair.
      - route16
      - spread16
    * - Violations at 40% of the pass
-     - 7,094 after 13 min
+     - 7,094 after 12 min
      - 4,680 after 10 min
    * - Violations at 60%
      - 13,772 after 23 min

@@ -8,7 +8,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc
 
 ## Targets and results
 
-**Release 1.0** is the design and flow at 9889eb8, and both of its levels are **signed off**. Its release run is one `make signoff` from a clean clone whose build folder began empty, made in three parts over three working sessions because it takes about 8 hours ([clean18](runs/clean18.rst), [clean19](runs/clean19.rst), [clean20](runs/clean20.rst)). It rebuilt the frozen level and the kit update ECO to GDS, gave SIGNOFF PASS at level tpe and at tpe_eco in whole `signoff run`s in both modes at SS, TT and FF, and every own check of both levels passed. Every database that it wrote equals those of runs [close17](runs/close17.rst) and [kit19](runs/kit19.rst) byte for byte, where the figures below were first measured. `signoff run --release` then passed on both configurations from a checkout of 9889eb8, with the locked limits compared and every recorded figure equal to the one in runs/signoff.csv, and both sets of hand-off views were written from the clean build and passed their checks.
+**Release 1.0** is the design and flow at 9889eb8, and both of its levels are **signed off**. Its release run is one `make signoff` from a clean clone whose build folder began empty, made in three parts over three working sessions ([clean18](runs/clean18.rst), [clean19](runs/clean19.rst), [clean20](runs/clean20.rst)), which took 8 h 2 min together, each part beside other runs of the project. It rebuilt the frozen level and the kit update ECO to GDS, gave SIGNOFF PASS at level tpe and at tpe_eco in whole `signoff run`s in both modes at SS, TT and FF, and every own check of both levels passed. Every database that it wrote equals those of runs [close17](runs/close17.rst) and [kit19](runs/kit19.rst) byte for byte, where the figures below were first measured. `signoff run --release` then passed on both configurations from a checkout of 9889eb8, with the locked limits compared and every recorded figure equal to the one in runs/signoff.csv, and both sets of hand-off views were written from the clean build and passed their checks.
 
 The RTL is frozen at 9905b2f with INFLIGHT_ENTRIES 16 and the outline of e0643d4 (die 139.590 x 209.385 um), with one change since, 2bc94b9, which rewrites the window clock gates' enables and is proven equal to the frozen RTL (`make freeze-equiv`). close17 took that RTL with flow fixes for close16's four misses (hold on input paths, one slew net, clock-pin slew at the ring reset synchronizer, and a scan chain that passed a synchronizer's first stage to the lockup latch) to GDS. The kit update ECO (kit19) replaces the banned cells of close17's layout, repairs timing under the new capacitance and routes it again in full, with guides for the link nets of split cells.
 
@@ -20,7 +20,7 @@ The Run column names the run that first measured a figure, and "and release" mea
 | Setup at SS, core_clk 1.25 ns | slack ≥ 0 after routing, 25 ps kept for the kit update | +24.2 ps at sign-off, 0.8 ps under the 25 ps kept for the kit update (+25.3 ps on the flow's extraction); +181.1 ps at TT, +258.2 ps at FF, +4.78 ns in shift | [close17](runs/close17.rst) and release | as above |
 | Hold | slack ≥ 0 | +5.8 ps at FF, +15.7 ps at TT, +26.1 ps at SS, in both modes | [close17](runs/close17.rst) and release | as above |
 | Global routing overflow | none | none, 781 mm of wire | [close17](runs/close17.rst) and release | as above |
-| Detailed routing | no violation | 0 after the router's eighth pass (2 h 4 min on 14 threads), 0 in sign-off's check | [close17](runs/close17.rst) and release | as above |
+| Detailed routing | no violation | 0 after the router's eighth pass (2 h 4 min and 25 h 12 min of CPU time on 14 threads in close17, beside a one-thread check for 9 minutes), 0 in sign-off's check | [close17](runs/close17.rst) and release | as above |
 | DRC | no class beyond a stock block's | none beyond a stock block's classes | [close17](runs/close17.rst) and release | as above |
 | LVS | clean | pass, 7 of 7 items | [close17](runs/close17.rst) and release | as above |
 | Static IR drop | ≤ 3% per rail | 1.86% on VDD, 1.76% on VSS, at the waiter memory (estimate: typical-only macro views), fed at 16 um bump pads | [close17](runs/close17.rst) and release | as above |
@@ -54,7 +54,7 @@ Closed: release 1.0, whose release run from a clean checkout signed off both lev
 Open:
 - Setup at SS is 24.2 ps at sign-off, 0.8 ps under the 25 ps that the plan keeps for the kit update. On close17 the updated capacitance alone took setup from +25.3 to +4.9 ps on the flow's extraction.
 - Hold at FF is 5.8 ps, under the flow's 10 ps margin, on a scan input inside the ring scheduler. The flow met the margin on the global routes' estimates only. On the ECO database hold at FF is 8.9 ps, also under 10 ps, and setup at SS is 10.2 ps against the 10 ps that the ECO's setup repair keeps.
-- `make signoff` has not run as one uninterrupted command. It takes about 8 hours on this machine, longer than one working session, so the release run was made in three parts in one clean checkout and build folder ([clean18](runs/clean18.rst), [clean19](runs/clean19.rst), [clean20](runs/clean20.rst)). The parts were `make global-route` (clean18), `make signoff` (clean19, which finished the frozen half and stopped in the ECO's route) and `make eco-route` followed by `make signoff-eco` (clean20). Each part found the stages before it up to date by content, and every database equals those of close17 and kit19 byte for byte.
+- `make signoff` has not run as one uninterrupted command. The release run was made in three parts over three working sessions in one clean checkout and build folder ([clean18](runs/clean18.rst), [clean19](runs/clean19.rst), [clean20](runs/clean20.rst)), which took 8 h 2 min together, each beside other runs of the project. Its two detailed routes took 4 h 19 min of that, with 23 h 23 min and 22 h 35 min of CPU time, and the runs beside them added only minutes ([clean20](runs/clean20.rst)). The release run of 1.1 is to be made alone as one command and recorded. The parts were `make global-route` (clean18), `make signoff` (clean19, which finished the frozen half and stopped in the ECO's route) and `make eco-route` followed by `make signoff-eco` (clean20). Each part found the stages before it up to date by content, and every database equals those of close17 and kit19 byte for byte.
 - One mutant survives, `u_cdc.release_wait` stuck at 0, which no legal sequence at the ports shows (doc/plan.rst, section Verification).
 
 ## Using it
@@ -65,9 +65,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs these parts side by side, each with its own log in build/ci: `signoff run signoff/tpe.toml --only lock,design,bench,mutants,coverage` on 6 cores, the four-state reset check (`make xcheck xcheck-rejects`), and the flow through global placement. The IR source comparison (`make check-power-sources check-power-sources-rejects`) runs on the floorplan while global placement runs. After placement, the flow and floorplan checks (`make check-flow check-floorplan check-floorplan-rejects`) and `signoff run --early` on the placed database run together. At the end the logs are printed in a fixed order, followed by each part's result and time. `make test` runs the sign-off part alone, on `SIGNOFF_JOBS` cores if you set it. CI passes `SKIP_REPORT_METRICS=1` to the flow's parts in the environment, which skips the flow's timing reports and leaves results and stamps as they are, and the flow runs the floorplan's macro, tap cell and grid steps in one session and the first placement with pin placement in another. On a clean clone of ce7166c with an empty HOME and no other job on the machine, CI passed in 16 min 58 s (floorplan 6 min 44 s, global placement 7 min 52 s, placed checks 2 min 22 s in sequence; the sign-off part, 6 min 6 s, runs beside them), within the aim of 20 minutes. Before these changes a clean clone of 873394a took 23 min 6 s.
+It runs these parts side by side, each with its own log in build/ci: `signoff run signoff/tpe.toml --only lock,design,bench,mutants,coverage` on 6 cores, the four-state reset check (`make xcheck xcheck-rejects`), and the flow through global placement. The IR source comparison (`make check-power-sources check-power-sources-rejects`) runs on the floorplan while global placement runs. After placement, the flow and floorplan checks (`make check-flow check-floorplan check-floorplan-rejects`) and `signoff run --early` on the placed database run together. At the end the logs are printed in a fixed order, followed by each part's result and time. `make test` runs the sign-off part alone, on `SIGNOFF_JOBS` cores if you set it. CI passes `SKIP_REPORT_METRICS=1` to the flow's parts in the environment, which skips the flow's timing reports and leaves results and stamps as they are, and the flow runs the floorplan's macro, tap cell and grid steps in one session and the first placement with pin placement in another. On a clean clone of 072107a with an empty HOME and no other job on the machine, CI passed in 16 min 58 s (floorplan 6 min 44 s, global placement 7 min 52 s, placed checks 2 min 22 s in sequence; the sign-off part, 6 min 6 s, runs beside them), within the aim of 20 minutes. Before these changes a clean clone of 873394a took 23 min 6 s.
 
-`make signoff-frozen` builds the level to GDS and runs `signoff run --record` and the project's own checks on the final database. `make signoff` does that and then `make signoff-eco`, which builds the kit update ECO on the final database (`make eco`), runs `signoff run signoff/tpe_eco.toml --record` on it and then the own checks on the ECO database (`make check-eco` and the floorplan, cell, scan shift and IR source checks). `make eco` is redone only when the content of its inputs changes (the frozen database, the derived kit, the ECO scripts, the flow's settings and constraints, and the margins). `make eco-route` restarts the ECO from its written global route and `make eco-timing` from its routed database, for a run that was stopped there. `make handoff` writes the views of the final database for the top level, and `make handoff-eco` those of the ECO database, extracted with the updated kit's rules. Flow stages are targets of their own (`make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make timing-eco`, `make final`), each redone only when the content of its inputs changes, and `FLOW_WORK` names the build folder. The recorded runs use `NUM_CORES=8`, except detailed routing and later stages of gap16 and close16, which used `NUM_CORES=10`, and of close17, which used `NUM_CORES=14`, as did the detailed routes of kit18 and kit19, kit19's setup repair and the release run's stages from the detailed route on (clean19, clean20) (kit18's setup repair used `NUM_CORES=4`); use the same count to repeat them. Pass SIGNOFF_JOBS in the environment, not on make's command line, where it would count as a flow setting. Other targets: `make lint`, `make check-cells`, `make scan-shift`, `make update-power-sources` (writes the IR sources for a new floorplan into the sign-off configuration), and `make help`.
+`make signoff-frozen` builds the level to GDS and runs `signoff run --record` and the project's own checks on the final database. `make signoff` does that and then `make signoff-eco`, which builds the kit update ECO on the final database (`make eco`), runs `signoff run signoff/tpe_eco.toml --record` on it and then the own checks on the ECO database (`make check-eco` and the floorplan, cell, scan shift and IR source checks). `make eco` is redone only when the content of its inputs changes (the frozen database, the derived kit, the ECO scripts, the flow's settings and constraints, and the margins). `make eco-route` restarts the ECO from its written global route and `make eco-timing` from its routed database, for a run that was stopped there. `make handoff` writes the views of the final database for the top level, and `make handoff-eco` those of the ECO database, extracted with the updated kit's rules. Flow stages are targets of their own (`make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make timing-eco`, `make final`), each redone only when the content of its inputs changes, and `FLOW_WORK` names the build folder. Make runs each flow stage on the thread count of the release run, 8 threads up to global routing and 14 from detailed routing on, with every session of the kit update ECO on 14, whatever NUM_CORES says, because the router's result can change with its thread count. `FLOW_THREADS=N` runs every stage on N threads instead, for a run that need not repeat the recorded databases, and a stage built that way is not built again when the count changes back. NUM_CORES sets the threads of the hand-off views only. Earlier runs used other counts: gap16 and close16 routed on 10 threads, kit17's ECO ran on 8 and kit18's setup repair on 4. `make signoff-frozen` and `make signoff-eco` run sign-off on 8 jobs unless SIGNOFF_JOBS is set. Pass SIGNOFF_JOBS in the environment, not on make's command line, where it would count as a flow setting. Other targets: `make lint`, `make check-cells`, `make scan-shift`, `make update-power-sources` (writes the IR sources for a new floorplan into the sign-off configuration), and `make help`.
 
 | Folder | Contents |
 | --- | --- |
