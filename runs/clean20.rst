@@ -256,7 +256,6 @@ Not done
 
 ``make signoff`` has not run as a single uninterrupted command, because the
 release run was made in parts over three working sessions. The release run of
-1.1 is to be made alone, as one ``make signoff``, and recorded. A clean
-``make signoff`` alone is expected to take about 3 h 20 min, with about 46
-minutes for the frozen level's detailed route. The release bars rebuilt
+1.1 is to be made alone, as one ``make signoff``, and recorded, which will
+measure how long the command takes without other load. The release bars rebuilt
 nothing and judged the clean build's databases.
