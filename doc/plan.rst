@@ -821,6 +821,111 @@ at SS from −11.0 to +10.2 ps, and the ECO database gave SIGNOFF PASS on the
 updated kit.
 
 
+Beat check (release 1.1)
+========================
+
+Release 1.1 checks every returned beat against its ring's fetches by the
+whole pair index, as the interface specification's section on checking
+returned beats states. The change is an ECO on the kit update's database, and
+the RTL change is a patch to three modules: the shadow, the ring scheduler
+and the top level. Every other module stays as frozen, and the scheduler's
+registers keep their functions.
+
+The shadow checks the beat in its input register, in the cycle in which the
+beat enters its queue. The scheduler selects the beat's ring's parse index,
+count of descriptors ahead, slot window (the landed slots, from the parse
+index on) and size, and the shadow selects the ring's enable and whether its
+count of outstanding beats is 0. For each half h that dsc_keep marks, with
+d = {p, h}, k = (d[3:0] − parse[3:0]) mod 16 is the descriptor's place in the
+window. The slot is outstanding when k is below the count ahead, window bit k
+is 0, and no earlier beat that is still on its way to the window returns it.
+The earlier beats on their way are the queue's head and second entries, the
+landing report register and a second landing register in the shadow that
+stands for the scheduler's capture. The window holds a stored landing from
+the third edge after the bank write. Two copies of one pair take the same
+queue, so the other queue is compared only for simplicity.
+
+The whole index is not compared in the check cycle. The entry saves the
+ring's enable, whether its count was 0, whether each half's slot was
+outstanding, parse[11:4], the size and, for each half, whether d[3:0] lies
+below parse[3:0]. When the beat reaches the head of its queue, d[11:4] is
+compared with parse[11:4], or with parse[11:4] + 1 modulo the size for a
+half below parse[3:0]. This keeps the 8-bit increment and the compares off
+the path through the 64-way select, which in a trial synthesis of the first
+form, with the 12-bit sum in the check cycle, was as deep as the landing
+window path that binds the frozen design.
+
+A beat of an enabled ring passes when every marked slot is outstanding and
+its whole index matches. It counts as returned when it passes, and for a ring
+that is not enabled when every marked slot is outstanding and the ring's
+count is above 0. The count term keeps a beat for a ring that was never
+enabled from reading the unreset window. At the landing the bank is written
+when the beat passed and the ring is enabled in the cycle before. Release
+1.0 also required beats outstanding there, which the check now covers, and
+dropping that term keeps a stored beat independent of the count.
+
+The landing report to the scheduler carries only the beats that count as
+returned, and its drop flag marks a beat that was not stored. The
+scheduler's own logic is unchanged: it counts down its outstanding beats on
+every reported landing, saturating at 0, and sets window bits for a stored
+landing of an enabled ring, so in release 1.1 it sees exactly the returned
+beats. The drop flag also feeds ERR_BEAT, as before. The scheduler gains only
+the selects of the checked ring's state, and its registers keep their
+functions.
+
+A disabled ring's window therefore records no return, and only the beats on
+their way cover a second copy. The count stays in beats, so a pair returned
+as two half beats, or two fetches' halves merged into one beat, leave it off
+by one. Counting descriptors, or recording returns while disabled, would
+change every ring's window and count logic, which the ECO would have to copy
+for all 64 rings. The interface specification states each effect.
+
+The new netlist has 140 registers that the database lacks: 17 bits of saved
+state in each of the four queue entries, and 72 pair index bits, p[10:3] of
+the input register, the four queue entries, the landing report and the
+second landing register, which release 1.0's synthesis removed because
+nothing read them. Synthesis merged the rest of the second landing register
+with the scheduler's equal capture register.
+
+
+Functional ECO (release 1.1)
+============================
+
+Release 1.1 is an ECO on the kit update's final database, run by
+``make fix-eco``. The RTL patch in eco/fix is applied to a copy of the
+frozen sources, and the copy is synthesized with the frozen flow's settings.
+The ECO then works out what the patch changed, copies it into the database
+and routes only the changed nets.
+
+* The patched modules are compared with their frozen versions by Yosys's
+  equivalence induction. The unproven signals are the registers whose logic
+  the patch rewrote (the two queues' landing report and drop decision
+  registers in the shadow) and the bank write enables. Every scheduler
+  register is proven unchanged.
+* A register of the new netlist that the database lacks is new, unless
+  synthesis merged it with an equal register under another name. Such a
+  register is matched to the database's by its clock source and a
+  description of the gates in front of its data input, or, where the gates
+  differ, by the list in eco/fix/registers.txt. The equivalence check of
+  sign-off proves each match.
+* An input of a register, macro, clock gate or output port is changed when
+  its register is new or rewritten, or when its cone reaches a new register.
+  The cones of the changed inputs are copied from the new netlist into the
+  database under new names, down to registers, macros, clock gates and
+  ports, and the changed inputs are moved onto them. The gates that the
+  moved inputs leave driving nothing are swept, and so are the scan
+  outputs' eight tie cells.
+* New registers become scan flops of the same drive and threshold voltage.
+  Each joins the leaf of its clock tree whose buffer is nearest, and the
+  chain after the nearest register on that leaf.
+* New cells start at the mean of the placed pins that they connect to and
+  are legalized with every start cell held in place. The repair runs on the
+  updated kit with the same margins as the kit update, and a start cell that
+  it would widen keeps its master. The incremental global route is followed
+  by a detailed route of the nets whose pins changed, and the threshold
+  voltage swaps of the kit update's timing stage then repair setup on the
+  routed and extracted design.
+
 RTL freeze
 ==========
 
