@@ -8,6 +8,7 @@ SIGNOFF_OUT    := build/signoff-runs
 
 include flow/flow.mk
 include eco/eco.mk
+include eco/fix.mk
 include scripts/cell_table.mk
 include scripts/ir_layers.mk
 
@@ -39,16 +40,17 @@ help:
 	@echo "make signoff-frozen  the frozen level to GDS, its sign-off and the project's own checks"
 	@echo "make signoff       signoff-frozen, then signoff-eco on the kit update ECO of its database"
 	@$(MAKE) --no-print-directory eco-help
+	@$(MAKE) --no-print-directory fix-help
 
 # Lint the RTL with the macro and clock gate models
 .PHONY: lint
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module tpe rtl/*.sv sim/*.sv
 
-# Run the reset X check with Icarus on the RTL in $(1), building in $(2)
+# Run the reset X check with Icarus on the RTL in $(1), building in $(2), with the bench in $(3) if given
 XCHECK_WORK := build/xcheck
 xcheck_run = mkdir -p $(2) && \
-    iverilog -g2012 -o $(2)/tpe_xcheck.vvp -s tpe_xcheck_tb tests/xcheck/tpe_xcheck_tb.sv $(1)/*.sv sim/*.sv && \
+    iverilog -g2012 -o $(2)/tpe_xcheck.vvp -s tpe_xcheck_tb $(or $(3),tests/xcheck)/tpe_xcheck_tb.sv $(1)/*.sv sim/*.sv && \
     timeout 300 vvp -n $(2)/tpe_xcheck.vvp
 
 .PHONY: xcheck

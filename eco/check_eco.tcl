@@ -1,101 +1,29 @@
 # Kit update ECO check
 
-# Read both databases
-proc read_block {path} {
-    if {![file exists $path]} {
-        puts "FAIL input: $path does not exist"
-        exit 1
-    }
-    set db [odb::dbDatabase_create]
-    odb::read_db $db $path
-    return [[$db getChip] getBlock]
-}
+source [file join [file dirname [info script]] compare_db.tcl]
 
+# Read both databases
 puts "Check ECO: reading $::env(ECO_FROZEN_DB) and $::env(ECO_DB)"
 set frozen_block [read_block $::env(ECO_FROZEN_DB)]
 set eco_block [read_block $::env(ECO_DB)]
+set banned [read_banned $::env(ECO_BANNED)]
 
-# Read the banned cells
-set banned {}
-set file [open $::env(ECO_BANNED)]
-foreach line [split [read $file] "\n"] {
-    if {$line ne "" && ![string match "#*" $line]} {
-        dict set banned [lindex $line 0] 1
-    }
-}
-close $file
-if {[dict size $banned] == 0} {
-    puts "FAIL banned: $::env(ECO_BANNED) lists no cell"
-    exit 1
-}
-
-# Count logic cells, ties and macros. Fill is placed afresh after routing and taps never change.
-proc counted {inst} {
-    set type [[$inst getMaster] getType]
-    return [expr {$type ni {CORE_SPACER CORE_WELLTAP} && ![string match "ENDCAP*" $type]}]
-}
-
-# Record the frozen cells
-set frozen {}
-set frozen_banned {}
-foreach inst [$frozen_block getInsts] {
-    if {![counted $inst]} {
-        continue
-    }
-    set master [[$inst getMaster] getName]
-    dict set frozen [$inst getName] [list $master [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $banned $master]} {
-        dict set frozen_banned [$inst getName] 1
-    }
-}
+# Record the frozen cells. Only logic cells, ties and macros count.
+set frozen [dict get [cell_records $frozen_block] logic]
+set frozen_banned [banned_cells $frozen $banned]
 set total [dict size $frozen]
 puts "Check ECO: frozen design holds $total cells and macros, [dict size $frozen_banned] of them banned"
 
-# Compare the ECO cells with the frozen ones
-set eco_banned {}
-set added 0
-set resized 0
-set moved 0
-set kept {}
-foreach inst [$eco_block getInsts] {
-    if {![counted $inst]} {
-        continue
-    }
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[dict exists $banned $master]} {
-        lappend eco_banned "$name ($master)"
-    }
-    if {![dict exists $frozen $name]} {
-        incr added
-        continue
-    }
-    dict set kept $name 1
-    if {[dict exists $frozen_banned $name]} {
-        continue
-    }
-    lassign [dict get $frozen $name] frozen_master location orient
-    if {$frozen_master ne $master} {
-        incr resized
-    } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-        incr moved
-    }
-}
-set removed 0
-dict for {name record} $frozen {
-    if {![dict exists $kept $name] && ![dict exists $frozen_banned $name]} {
-        incr removed
-    }
-}
+# Compare the ECO cells with the frozen ones, leaving out the frozen banned ones
+set eco [dict get [cell_records $eco_block] logic]
+set changes [compare_cells $frozen $eco]
+set added [llength [dict get $changes added]]
+set resized [count_except [concat [dict get $changes resized] [dict get $changes resized_moved]] $frozen_banned]
+set moved [count_except [dict get $changes moved] $frozen_banned]
+set removed [count_except [dict get $changes removed] $frozen_banned]
 
 # Judge the banned instances
-set status 0
-if {[llength $eco_banned] > 0} {
-    puts "FAIL banned: [llength $eco_banned] instance[expr {[llength $eco_banned] == 1 ? {} : {s}}] of banned cells: [lrange $eco_banned 0 9]"
-    set status 1
-} else {
-    puts "PASS banned: no instance of the [dict size $banned] banned cells"
-}
+set status [judge_banned $eco $banned]
 
 # Judge the changes beyond the banned instances. Every added cell counts, the inner halves of split
 # banned cells too, so the figure is an upper bound.

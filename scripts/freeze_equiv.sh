@@ -36,6 +36,18 @@ for file in "$rtl"/*.sv; do
 done
 echo "Freeze: ${#changed[@]} of the RTL files changed since $frozen: ${changed[*]:-none}"
 
+# Leave out the modules that a functional ECO's patch changes, named in FREEZE_PATCHED
+patched=" ${FREEZE_PATCHED:-} "
+proved=()
+for name in "${changed[@]}"; do
+    if [[ "$patched" == *" ${name%.sv} "* ]]; then
+        echo "Freeze: ${name%.sv} is changed by the patch and not compared"
+    else
+        proved+=("$name")
+    fi
+done
+changed=("${proved[@]}")
+
 # Prove each changed module equal to its frozen version
 for name in "${changed[@]}"; do
     module=${name%.sv}
