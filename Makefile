@@ -38,7 +38,7 @@ help:
 	@echo "make handoff       the hand-off views of the final block in build/flow/handoff"
 	@echo "make ci            what .ci/run runs, in parts side by side with their logs in build/ci"
 	@echo "make signoff-frozen  the frozen level to GDS, its sign-off and the project's own checks"
-	@echo "make signoff       signoff-frozen, then signoff-eco on the kit update ECO of its database"
+	@echo "make signoff       signoff-frozen, then signoff-eco on the kit update ECO of its database, then signoff-fix"
 	@$(MAKE) --no-print-directory eco-help
 	@$(MAKE) --no-print-directory fix-help
 
@@ -224,11 +224,14 @@ ci_flow   = SKIP_REPORT_METRICS=1 $(ci_make)
 ci_power  = $(ci_make) check-power-sources check-power-sources-rejects POWER_DB=$(FLOW_RESULTS)/2_floorplan.odb
 ci_placed = $(CI_MAKE_PROGRAM) --no-print-directory -j4 --output-sync=target \
     check-flow check-floorplan check-floorplan-rejects early
-ci_parts  = test xcheck floorplan power-sources global-place placed-checks
+ci_fix    = $(ci_make) eco-kit ECO_FROZEN=$(FLOW_RESULTS) ECO_KIT_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v && \
+    $(ci_make) test-fix SIGNOFF_JOBS=4 && $(ci_make) xcheck-fix xcheck-fix-rejects
+ci_parts  = test xcheck floorplan power-sources fix global-place placed-checks
 
 # Everything that CI runs after the tools are installed, in parts that run side by side. Sign-off's
-# function checks take 6 cores beside the flow's NUM_CORES, and the IR sources are compared on the
-# floorplan while global placement runs.
+# function checks take 6 cores beside the flow's threads, and the IR sources are compared on the
+# floorplan while global placement runs. Release 1.1's function checks and X checks start once the
+# netlist is synthesized, which the updated kit's extraction rules are derived from.
 .PHONY: ci
 ci:
 	rm -rf $(CI_LOGS)
@@ -238,6 +241,7 @@ ci:
 	$(call ci_part,xcheck,$(ci_make) xcheck xcheck-rejects) & \
 	$(call ci_part,floorplan,$(ci_flow) floorplan) && { \
 	    $(call ci_part,power-sources,$(ci_power)) & \
+	    $(call ci_part,fix,$(ci_fix)) & \
 	    $(call ci_part,global-place,$(ci_flow) global-place) && \
 	    $(call ci_part,placed-checks,$(ci_placed)); \
 	}; \
@@ -262,12 +266,18 @@ ci:
 # Hand-off views of the final block for the top level: GDS, abstract, netlist, timing models and
 # parasitics by corner, constraints by mode and the register map. HANDOFF_DB names another
 # database, and HANDOFF_ESTIMATE=1 lets an unrouted one through with estimated parasitics.
+# HANDOFF_RELEASE=1.1 writes release 1.1's set, with timing models of modes func and shift and
+# constraints whose port delays are numbers, both by mode and corner.
 HANDOFF_DIR     ?= $(FLOW_WORK)/handoff
 HANDOFF_WORK    ?= $(FLOW_WORK)/handoff_work
 HANDOFF_CORNERS ?= slow fast typical
 HANDOFF_GDS     ?= $(if $(HANDOFF_DB),$(patsubst %.odb,%.gds,$(HANDOFF_DB)),$(FLOW_RESULTS)/6_final.gds)
+HANDOFF_RELEASE ?= 1.0
+handoff_model_modes  = $(if $(filter 1.1,$(HANDOFF_RELEASE)),func shift,func)
+handoff_number_modes = $(if $(filter 1.1,$(HANDOFF_RELEASE)),func shift)
 handoff_env = HANDOFF_DB=$(or $(HANDOFF_DB),$(FLOW_RESULTS)/6_final.odb) HANDOFF_DIR=$(HANDOFF_DIR) \
-    HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_ESTIMATE=$(HANDOFF_ESTIMATE) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
+    HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_ESTIMATE=$(HANDOFF_ESTIMATE) HANDOFF_RELEASE=$(HANDOFF_RELEASE) \
+    FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 
 .PHONY: handoff
 handoff: $(if $(HANDOFF_DB),,final)
@@ -276,12 +286,43 @@ handoff: $(if $(HANDOFF_DB),,final)
 	$(handoff_env) openroad -no_init -no_splash -exit scripts/handoff_abstract.tcl
 	$(handoff_env) openroad -no_init -no_splash -exit scripts/handoff_netlist.tcl
 	for corner in $(HANDOFF_CORNERS); do \
-	    $(handoff_env) HANDOFF_CORNER=$$corner HANDOFF_SDC=$(HANDOFF_WORK)/views_func.sdc \
-	        openroad -no_init -no_splash -exit scripts/handoff_views.tcl || exit 1; \
+	    for mode in $(handoff_model_modes); do \
+	        $(handoff_env) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF_WORK)/views_$$mode.sdc \
+	            openroad -no_init -no_splash -exit scripts/handoff_views.tcl || exit 1; \
+	    done; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	    for mode in $(handoff_number_modes); do \
+	        $(handoff_env) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	            openroad -no_init -no_splash -exit scripts/handoff_budgets.tcl || exit 1; \
+	        $(handoff_env) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode \
+	            sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/handoff_sta.tcl || exit 1; \
+	    done; \
 	done
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/tpe.gds
 	cp doc/interface.rst $(HANDOFF_DIR)/tpe_interface.rst
 	$(handoff_env) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" openroad -no_init -no_splash -exit scripts/handoff_check.tcl
+
+# Break a linked copy of the release 1.1 set in HANDOFF_DIR once for each case, and require the
+# hand-off check to fail on it for the case's reason
+handoff_rejects = $(HANDOFF_WORK)/rejects
+.PHONY: handoff-check-rejects
+handoff-check-rejects:
+	rm -rf $(handoff_rejects)
+	for case in handoff_scan_arcs_missing handoff_sdc_sourced handoff_shift_port_case; do \
+	    mkdir -p $(handoff_rejects)/$$case && ln -s $(abspath $(HANDOFF_DIR))/* $(handoff_rejects)/$$case/ && \
+	    HANDOFF_CASE_DIR=$(handoff_rejects)/$$case tclsh tests/cases/$$case.tcl || exit 1; \
+	    { $(handoff_env) HANDOFF_RELEASE=1.1 HANDOFF_DIR=$(handoff_rejects)/$$case HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	        openroad -no_init -no_splash -exit scripts/handoff_check.tcl; echo "exit status $$?"; } 2>&1 | tee $(handoff_rejects)/$$case.log; \
+	done
+	grep -q '^FAIL scan arcs: tpe_shift_slow.lib .*{scan_in\[5\] setup_rising}.*{scan_out\[3\] rising_edge}' $(handoff_rejects)/handoff_scan_arcs_missing.log
+	! grep -q '^exit status 0$$' $(handoff_rejects)/handoff_scan_arcs_missing.log
+	grep -q '^FAIL constraints: tpe_func_slow.sdc has [0-9]* commands, 1 not plain SDC' $(handoff_rejects)/handoff_sdc_sourced.log
+	grep -q '^FAIL constraints: tpe_func_slow.sdc is not the file that OpenSTA read' $(handoff_rejects)/handoff_sdc_sourced.log
+	! grep -q '^exit status 0$$' $(handoff_rejects)/handoff_sdc_sourced.log
+	grep -q '^FAIL constraints: tpe_shift_slow.sdc has .*, SE held at 1 on 0 pins, not those of the [0-9]* scan flops in tpe.v, scan_en held at the port$$' $(handoff_rejects)/handoff_shift_port_case.log
+	grep -q '^FAIL constraints: tpe_shift_slow.sdc is not the file that OpenSTA read' $(handoff_rejects)/handoff_shift_port_case.log
+	! grep -q '^exit status 0$$' $(handoff_rejects)/handoff_shift_port_case.log
 
 # Build the frozen level to GDS, then run sign-off and the project's own checks. Each own check runs
 # even when another fails, and make fails at the end if any did.
@@ -297,10 +338,12 @@ signoff-frozen: final
 	$(MAKE) --no-print-directory check-power-sources POWER_DB=$(FLOW_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 
-# Sign off the frozen level, then the kit update ECO on its database with the ECO's own checks
+# Sign off the frozen level, then the kit update ECO on its database with the ECO's own checks, then
+# release 1.1's functional ECO on the kit update's database with its own checks
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-frozen || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-fix || status=1; \
 	exit $$status

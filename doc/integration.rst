@@ -154,13 +154,13 @@ The DMA read engine (dfq and dsc) must:
 * return every beat of every fetch that it has accepted, once, with dsc_keep
   marking the halves that the fetch asked for. Beats may return in any order,
   and beats of different fetches may interleave.
-* return only the pairs that a fetch asked for. The block places a beat by
-  its ring (dsc_tag[16:11]) and by the pair's place in the ring's shadow
-  (dsc_tag[2:0]), and does not check dsc_tag[10:3]. A beat that no fetch
-  asked for, for a ring with beats outstanding, takes the place of a
-  requested one, and that ring's descriptors are undefined until it is
-  disabled and enabled again. The sign-off configuration lists
-  dsc_tag[10:3] as unread inputs for this reason.
+* not return a pair before dfq has offered the fetch that asks for it.
+  From release 1.1 the block checks every beat against its ring's fetches by
+  the whole pair index and dsc_keep, and drops and counts in ERR_BEAT a beat
+  that no fetch asked for, a second copy and a half that no fetch asked for.
+  Such a beat no longer changes the ring's descriptors. Release 1.0 read only
+  dsc_tag[2:0] of the pair index, and there a beat that no fetch asked for
+  could take the place of a requested one.
 * be reset by the same core_rst_n as the block, so that no beat of a fetch
   from before a core reset arrives after it.
 
@@ -433,7 +433,8 @@ parasitics are written in a separate OpenROAD session. The job ends with a
 check that each view exists, that the pins of the abstract and of each timing
 model match the netlist's ports by name and direction, that VDD and VSS are
 supply pins, and that each clocked output is faster at the fast corner than at
-the slow one.
+the slow one. With HANDOFF_RELEASE=1.1 it writes the set of release 1.1
+instead, which is described in `Release 1.1 set`_.
 
 .. list-table::
    :header-rows: 1
@@ -559,6 +560,175 @@ differs from the frozen one only inside the block.
    * - Sign-off on the updated kit
      - SIGNOFF PASS tpe_eco: setup +10.2 ps at SS, hold +8.9 ps at FF, IR
        drop 1.86% on VDD and 1.76% on VSS
+
+Release 1.1 set
+---------------
+
+``make handoff HANDOFF_RELEASE=1.1`` and ``make handoff-eco
+HANDOFF_RELEASE=1.1`` write the set of release 1.1 into the same folders.
+Without HANDOFF_RELEASE, or with HANDOFF_RELEASE=1.0, both write release
+1.0's set as described above. The layout, abstract, netlist, parasitics and
+register map are written in the same way in both releases. The timing models
+and the constraints differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 22 34
+
+   * - View
+     - Files
+     - Written by
+     - Content
+   * - Timing models
+     - tpe_func_slow.lib, tpe_func_typical.lib, tpe_func_fast.lib,
+       tpe_shift_slow.lib, tpe_shift_typical.lib, tpe_shift_fast.lib
+     - scripts/handoff_views.tcl
+     - Modes func and shift at SS, TT and FF. Each model is written in an
+       OpenROAD session of its own, from its mode's constraints without port
+       driving cells. The shift models hold for test_mode at 1 and for the
+       SE pin of every scan flop at 1.
+   * - Constraints
+     - tpe_func_slow.sdc, tpe_func_typical.sdc, tpe_func_fast.sdc,
+       tpe_shift_slow.sdc, tpe_shift_typical.sdc, tpe_shift_fast.sdc
+     - scripts/handoff_budgets.tcl
+     - Plain SDC of each mode and corner, with every port delay a number.
+       It sources nothing and names no file.
+
+A budget counts from the mean clock arrival at the block's registers, and
+that arrival differs by corner. The job therefore reads each mode's
+constraints in OpenROAD on the handed-off database with the corner's
+parasitics, where the sign-off helper picks the register nearest the mean
+arrival. It then writes the constraints back with that register's clock
+arrival in each port delay, as OpenSTA takes a reference pin. A -max delay
+takes the late arrival and a -min delay the early one. An input delay is the
+budget plus the arrival, and an output delay is the budget less the arrival.
+The two path delays from the reset pins to the reset-gated outputs ignore
+clock latency, so they are shortened by the same late arrival. Use each file
+with the Liberty and SPEF of its corner.
+
+In mode shift the hand-off SDC and models hold the SE pin of each of the
+10,670 scan flops at 1, where the block's own shift constraints hold the
+scan_en port. OpenSTA turns off the only arc with a rising output edge of a
+kit clock gate whose SE input is held at 1. With scan_en held at the port,
+6,862 of the 10,681 register clock pins therefore had no clock in mode shift
+(first trial of run handoff21), while sign-off times those registers. The SDC holds each pin
+on a line of its own, so each shift SDC is about 1 MB. Because scan_en is
+left free, the shift models have setup and hold arcs at scan_en to both
+clocks, which end at the SE pins of the 189 clock gates. Hold scan_en at 1 at
+the top level to leave them out. If you time the block flat from tpe.v, hold
+the scan flops' SE pins at 1 in the same way, not scan_en.
+
+.. list-table:: Clock arrival at the reference registers in mode func, run handoff21
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - core_clk, early and late (ps)
+     - ring_clk, early and late (ps)
+   * - SS
+     - 335.0 and 385.8
+     - 190.2 and 216.9
+   * - TT
+     - 251.0 and 285.3
+     - 145.3 and 165.5
+   * - FF
+     - 201.6 and 230.8
+     - 119.9 and 136.4
+
+You read the set in OpenSTA with the kit's Liberty of one corner, every
+threshold flavour, and the three memory views:
+
+.. code-block:: tcl
+
+   read_liberty ...
+   read_verilog tpe.v
+   link_design tpe
+   read_spef tpe_slow.spef
+   read_sdc tpe_func_slow.sdc
+
+The SDC sets the Tcl variable sta_preset_clear_arcs_enabled, with which
+OpenSTA times the reset pins through the synchronizers' asynchronous clear.
+Other tools ignore that variable and need their own setting to time through a
+clear pin.
+
+The job checks the set as it checks release 1.0, with each mode's models
+compared by corner, and it also checks that:
+
+* the set holds these 19 views and no other file.
+* each SDC holds only SDC commands with numbers and its mode's core_clk
+  period. The func SDC holds scan_en at 0. The shift SDC holds the SE pins
+  of exactly the scan flops of tpe.v at 1 and leaves scan_en free.
+* a rising clock edge reaches every register clock pin, in OpenROAD before
+  each model is written and in OpenSTA on each SDC.
+* each SDC is the file that OpenSTA read alone with the netlist and the
+  corner's Liberty and SPEF, and that there the worst setup and hold slack
+  through each of the 546 ports, and of the block, equal those under the
+  block's own constraints in OpenROAD within 0.01 ps.
+* each shift model has setup and hold arcs at every scan_in bit and a
+  clock-to-output arc at every scan_out bit.
+
+``make handoff-check-rejects``, with the HANDOFF_DIR and HANDOFF_WORK of a
+release 1.1 set, runs the check on three copies of the set: one with a shift
+model that lacks two scan arcs, one with an SDC that has a source line, and
+one with a shift SDC that holds scan_en at the port instead of the SE pins.
+It requires the check to fail on each for that reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Run handoff21
+   * - Database
+     - The ECO database of the release build (run clean18), with the
+       updated kit's extraction rules
+   * - Command
+     - ``make handoff HANDOFF_RELEASE=1.1 NUM_CORES=4`` with HANDOFF_DB,
+       HANDOFF_GDS and HANDOFF_RCX_RULES naming those files, 53 minutes
+   * - Clocks in mode shift
+     - A rising clock edge at all 10,681 register clock pins at SS, TT and
+       FF, in OpenROAD and in OpenSTA alone
+   * - Constraints in OpenSTA
+     - All six files read without warnings, and the slacks through the
+       ports equal within 0.002 ps
+   * - Hand-off check
+     - All 32 checks passed, and all 56 checks of the job
+   * - make handoff-check-rejects
+     - All three copies rejected for their reason
+   * - Release 1.0 form on the same database
+     - ``make handoff`` without HANDOFF_RELEASE, 15 minutes, all 18 checks
+       of the job passed. The set equals the ECO set of run clean20 byte for
+       byte, except the SPEF files' date line and the register map (the
+       interface specification has changed since). The frozen database was
+       compared in the same way in the first trial of run handoff21 and not again.
+
+Under the hand-off SDC, the worst slack of mode shift equals the sign-off
+figure of the ECO database in run clean20 within 0.001 ps at each corner.
+
+.. list-table:: Worst slack of mode shift (ps), runs handoff21 and clean20
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Setup, hand-off
+     - Setup, sign-off
+     - Hold, hand-off
+     - Hold, sign-off
+   * - SS
+     - 4779.375
+     - 4779.375
+     - 27.222
+     - 27.222
+   * - TT
+     - 4796.235
+     - 4796.235
+     - 17.053
+     - 17.053
+   * - FF
+     - 4807.482
+     - 4807.482
+     - 8.856
+     - 8.856
 
 Estimates
 =========

@@ -926,6 +926,11 @@ and routes only the changed nets.
   voltage swaps of the kit update's timing stage then repair setup on the
   routed and extracted design.
 
+The patched RTL synthesizes to 65,077 cells, where the frozen RTL gave 59,229
+(both with the frozen settings), so release 1.1's planned size is the frozen
+planned size scaled by that ratio, 65,655 x 65,077 / 59,229 = 72,137, and
+``make check-cells`` holds the ECO's database to it within 10%.
+
 RTL freeze
 ==========
 

@@ -30,12 +30,13 @@ eco-help:
 	@echo "make signoff-eco   sign-off of the ECO database on the updated kit and the own checks on it"
 	@echo "make handoff-eco   the hand-off views of the ECO database in the ECO's folder"
 
-# Derive the updated kit from the installed platform and count the banned cells in the frozen netlist
+# Derive the updated kit from the installed platform and count the banned cells in the frozen netlist,
+# or in ECO_KIT_NETLIST, which CI gives the synthesized netlist
 .PHONY: eco-kit
 eco-kit: $(if $(ECO_FROZEN),,final)
 	mkdir -p $(ECO_KIT)
 	set -o pipefail; python3 eco/derive_kit.py --platform $(FLOW_HOME)/platforms/asap7 --out $(ECO_KIT) \
-	    --netlist $(ECO_FROZEN_RESULTS)/6_final.v --flow-vt "$(eco_flow_vt)" --dont-use "$(eco_dont_use)" \
+	    --netlist $(or $(ECO_KIT_NETLIST),$(ECO_FROZEN_RESULTS)/6_final.v) --flow-vt "$(eco_flow_vt)" --dont-use "$(eco_dont_use)" \
 	    | tee $(ECO_KIT)/derive.log
 
 # Inputs of the ECO: the frozen database, the updated kit, the scripts, the flow's settings and

@@ -27,6 +27,7 @@ fix-help:
 	@echo "make check-fix     banned instances, moved cells and taps of the functional ECO against the kit update ECO"
 	@echo "make check-fix-rejects  the check on copies with a moved cell, a moved tap and a banned cell"
 	@echo "make signoff-fix   sign-off of the functional ECO on the updated kit and the own checks on it"
+	@echo "make handoff-fix   the hand-off views of release 1.1's database in the fix work folder"
 
 # Copy the frozen sources and apply the patches. The copy is made again on every call, which takes
 # a second, so it always follows the committed patches.
@@ -66,14 +67,16 @@ fix-synth: fix-src
 	    mv $(FLOW_STAMPS)/fix-synth.next $(FLOW_STAMPS)/fix-synth.sha256; \
 	fi
 
-# The ECO's margins: setup at SS and hold at FF, as the kit update's
-FIX_SETUP_MARGIN ?= 10
-FIX_HOLD_MARGIN  ?= 10
+# The ECO's margins: setup at SS and hold at FF, as the kit update's, and the placer's target
+# density for the new cells
+FIX_SETUP_MARGIN  ?= 10
+FIX_HOLD_MARGIN   ?= 10
+FIX_PLACE_DENSITY ?= 0.65
 
 # The kit update ECO's routing and timing sessions serve this ECO too, so they get its settings
 fix_env       = FIX_START=$(FIX_START) FIX_KIT=$(FIX_KIT) FIX_NETLIST=$(abspath $(FIX_RESULTS))/1_2_yosys.v \
                 FIX_REGISTERS=$(abspath eco/fix/registers.txt) FIX_CHANGED=$(abspath $(FIX_RESULTS))/6_fix_changed.txt \
-                FIX_SETUP_MARGIN=$(FIX_SETUP_MARGIN) FIX_HOLD_MARGIN=$(FIX_HOLD_MARGIN) \
+                FIX_SETUP_MARGIN=$(FIX_SETUP_MARGIN) FIX_HOLD_MARGIN=$(FIX_HOLD_MARGIN) FIX_PLACE_DENSITY=$(FIX_PLACE_DENSITY) \
                 ECO_FROZEN=$(FIX_START) ECO_KIT=$(FIX_KIT) ECO_SETUP_MARGIN=$(FIX_SETUP_MARGIN) \
                 ECO_HOLD_MARGIN=$(FIX_HOLD_MARGIN)
 fix_flow_make = $(fix_env) $(FLOW_MAKE) FLOW_VARIANT=fix NUM_CORES=$(flow_route_threads) \
@@ -84,7 +87,7 @@ fix_flow_make = $(fix_env) $(FLOW_MAKE) FLOW_VARIANT=fix NUM_CORES=$(flow_route_
 fix_stamp = { sha256sum $(FIX_START)/6_final.odb $(FIX_START)/6_final.spef $(FIX_RESULTS)/1_2_yosys.v \
     $(FIX_KIT)/banned_cells.txt $(FIX_KIT)/setRC.tcl $(FIX_KIT)/rcx_patterns.rules eco/fix.tcl eco/fix_changes.sh eco/fix/registers.txt eco/eco.tcl \
     flow/eco_route.tcl $(FLOW_CONFIG) $(flow_sdc) | cut -d' ' -f1; \
-    echo 'margins $(FIX_SETUP_MARGIN) $(FIX_HOLD_MARGIN)'; } | sha256sum
+    echo 'margins $(FIX_SETUP_MARGIN) $(FIX_HOLD_MARGIN) $(FIX_PLACE_DENSITY)'; } | sha256sum
 
 # Run the ECO again only when one of its inputs has changed
 .PHONY: fix-eco
@@ -181,6 +184,10 @@ check-fix-rejects: $(if $(FIX_DB),,fix-eco)
 	grep -q '^PASS moved' $(FIX_WORK)/cases/fix_banned_cell.log
 	! grep -q '^exit status 0$$' $(FIX_WORK)/cases/fix_banned_cell.log
 
+# Release 1.1's planned size, the frozen planned size scaled by the synthesized netlists' cell counts
+# (doc/plan.rst, section Functional ECO)
+FIX_PLANNED_INSTANCES := 72137
+
 # Sign off the functional ECO on the updated kit, then run the project's own checks on it. Each own
 # check runs even when another fails, and make fails at the end if any did.
 signoff-fix: SIGNOFF_JOBS ?= 8
@@ -194,7 +201,7 @@ signoff-fix: fix-eco
 	$(MAKE) --no-print-directory freeze-equiv-fix || status=1; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(fix_db) \
 	    FLOORPLAN_SYNTH_DB=$(ECO_FROZEN_RESULTS)/1_synth.odb || status=1; \
-	$(MAKE) --no-print-directory check-cells CELLS_DB=$(fix_db) || status=1; \
+	$(MAKE) --no-print-directory check-cells CELLS_DB=$(fix_db) CELLS_PLANNED=$(FIX_PLANNED_INSTANCES) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(fix_db) || status=1; \
 	$(MAKE) --no-print-directory check-power-sources POWER_DB=$(fix_db) POWER_CONFIG=signoff/tpe_fix.toml || status=1; \
 	exit $$status
@@ -212,3 +219,11 @@ xcheck-fix-rejects: fix-src
 	    echo "exit status $$?"; } 2>&1 | tee $(FIX_WORK)/xcheck-rejects/xcheck.log
 	grep -q 'XCHECK FAIL: 1 fetch requests' $(FIX_WORK)/xcheck-rejects/xcheck.log
 	! grep -q '^exit status 0$$' $(FIX_WORK)/xcheck-rejects/xcheck.log
+
+# Hand-off views of release 1.1's database, in release 1.1's form: port budgets as numbers and
+# timing models of modes func and shift, extracted with the updated kit's rules
+.PHONY: handoff-fix
+handoff-fix: fix-eco
+	$(MAKE) --no-print-directory handoff HANDOFF_DB=$(fix_db) HANDOFF_GDS=$(FIX_RESULTS)/6_final.gds \
+	    HANDOFF_DIR=$(FIX_WORK)/handoff HANDOFF_WORK=$(FIX_WORK)/handoff_work HANDOFF_RELEASE=1.1 \
+	    HANDOFF_RCX_RULES=$(abspath $(FIX_KIT))/rcx_patterns.rules

@@ -329,13 +329,15 @@ if {[info exists ::env(FIX_ANALYZE)]} {
 # Route the placed ECO globally in full in a session of its own. The incremental global route had
 # not finished after 45 minutes in its maze routing with the new cells' 15,000 nets in one region,
 # where a full route of the design takes minutes. The changed nets have no wires, and the detailed
-# router keeps every other net's wires.
+# router keeps every other net's wires. Overflow that is left is reported and left to the detailed
+# router.
 if {[info exists ::env(FIX_GLOBAL)]} {
     lassign $::env(FIX_GLOBAL) database output
     read_db $database
     source $::env(PLATFORM_DIR)/fastroute.tcl
     source $::env(PRE_GLOBAL_ROUTE_TCL)
-    global_route -congestion_report_file $::env(REPORTS_DIR)/6_fix_congestion.rpt -verbose
+    global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/6_fix_congestion.rpt \
+        -allow_congestion -verbose
     write_db $output
     exit
 }
@@ -690,7 +692,10 @@ foreach inst [$block getInsts] {
 puts "Fix ECO: $reverted start cells resized by the repair given their own masters back"
 report_eco_timing_line "after repair, estimated on changed nets"
 
-# Legalize only the new cells: every start cell is held in place, also one with a new threshold voltage
+# Spread and legalize only the new cells: every start cell is held in place, also one with a new
+# threshold voltage. The new cells stood at 82% of the shadow channel's area after legalization
+# alone, and the global route of that placement was still removing overflow after 12 of its extra
+# iterations. The placer spreads them to its target density around the held cells.
 set held {}
 foreach inst [$block getInsts] {
     if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -698,6 +703,7 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
+global_placement -skip_initial_place -density $::env(FIX_PLACE_DENSITY) -skip_io
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED

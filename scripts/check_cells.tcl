@@ -72,9 +72,9 @@ if {$slvt_share <= $slvt_limit} {
 # The specification's figure of about 50,000 is an estimate. The planned size is the routed count
 # of run gap16 (RTL 9905b2f) at INFLIGHT_ENTRIES 16, the smallest legal setting, as derived in the
 # implementation specification, section Planned size. It is a routed count, so a database from
-# before the clock tree falls under the window.
+# before the clock tree falls under the window. CELLS_PLANNED gives another release's planned size.
 set estimate 50000
-set planned_instances 65655
+set planned_instances [expr {[info exists ::env(CELLS_PLANNED)] ? $::env(CELLS_PLANNED) : 65655}]
 set tolerance 10.0
 set deviation [expr {100.0 * ($instances - $planned_instances) / $planned_instances}]
 set over_estimate [expr {100.0 * ($instances - $estimate) / $estimate}]

@@ -49,11 +49,42 @@ proc count_commands {text name} {
     return [llength [lsearch -all -regexp $text "^\\s*$name\\s"]]
 }
 
+# Hold the scan flops' SE pins at 1 in a resolved text of mode shift, in place of the scan_en port
+proc hold_scan_pins {text} {
+    set port_case {^(\s*)set_case_analysis 1 \[get_ports scan_en\]\s*$}
+    set found [lsearch -all -regexp $text $port_case]
+    if {[llength $found] != 1} {
+        fail "shift: expected one line that holds scan_en at 1, and found [llength $found]"
+    }
+    set at [lindex $found 0]
+    regexp $port_case [lindex $text $at] -> indent
+    return [lreplace $text $at $at \
+        "${indent}# Held on the scan flops' SE pins, not on scan_en, to keep the clock gates' clock arcs" \
+        "${indent}set_case_analysis 1 \[get_pins -of_objects \[get_cells -filter \"ref_name =~ SDF*\"\] -filter \"name == SE\"\]"]
+}
+
+# Check the release. Release 1.1 hands off each mode's port delays as numbers, written from the
+# resolved file on the layout, so that file stays in the work folder.
+set release [expr {[info exists ::env(HANDOFF_RELEASE)] ? $::env(HANDOFF_RELEASE) : "1.0"}]
+if {$release ni {1.0 1.1}} {
+    fail "HANDOFF_RELEASE must be 1.0 or 1.1, not '$release'"
+}
+set resolved_dir [expr {$release eq "1.0" ? $handoff_dir : $work_dir}]
+
 # Write each mode's constraints as one file, and its copy for the timing models
 foreach mode {func shift} {
     set entry constraints/$mode.sdc
     set handoff [resolve $entry 0]
     set views [resolve $entry 1]
+
+    # Hold scan on the flops in release 1.1's shift set. A kit clock gate (ICGx1) whose SE is held
+    # at 1 loses its only rising clock arc in OpenSTA, so the registers behind it would go untimed,
+    # while sign-off times them.
+    if {$release eq "1.1" && $mode eq "shift"} {
+        set handoff [hold_scan_pins $handoff]
+        set views [hold_scan_pins $views]
+        puts "Constraints: shift holds scan_en's value on the scan flops' SE pins, and the port is left free"
+    }
 
     set sources [lsearch -all -inline -regexp $handoff {^\s*source\s}]
     if {$sources ne [list {source /opt/signoff/sdc.tcl}]} {
@@ -67,7 +98,7 @@ foreach mode {func shift} {
         fail "$mode: the copy for the timing models still sets a driving cell"
     }
 
-    set file [open $handoff_dir/tpe_$mode.sdc w]
+    set file [open $resolved_dir/tpe_$mode.sdc w]
     puts $file "# tpe constraints, mode $mode"
     puts $file "# The project's sourced files are inlined, so it reads from any folder. Time in ps, capacitance in fF."
     puts $file [join $handoff \n]
@@ -77,5 +108,5 @@ foreach mode {func shift} {
     puts $file [join $views \n]
     close $file
 
-    puts "PASS constraints: $mode to $handoff_dir/tpe_$mode.sdc, [llength $handoff] lines, $drivers driving cells, and a copy without them in $work_dir/views_$mode.sdc"
+    puts "PASS constraints: $mode to $resolved_dir/tpe_$mode.sdc, [llength $handoff] lines, $drivers driving cells, and a copy without them in $work_dir/views_$mode.sdc"
 }

@@ -1,41 +1,35 @@
 # Hand-off timing views
 
-# Read the job's settings. Each corner has a session of its own: with several corners loaded,
-# write_timing_model gave the fast view the slow corner's clock-to-output.
+# Read the job's settings. Each corner and mode has a session of its own: with several corners
+# loaded, write_timing_model gave the fast view the slow corner's clock-to-output.
 set handoff_dir $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
+set release [expr {[info exists ::env(HANDOFF_RELEASE)] ? $::env(HANDOFF_RELEASE) : "1.0"}]
 set estimate [expr {[info exists ::env(HANDOFF_ESTIMATE)] && $::env(HANDOFF_ESTIMATE) eq "1"}]
 file mkdir $handoff_dir
 set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
 
 proc fail {message} {
-    global corner
-    puts "FAIL views ($corner): $message"
+    global corner mode
+    puts "FAIL views ($corner, $mode): $message"
     exit 1
 }
 
-# Read the corner's standard cells in every threshold flavour, in the releases that the flow
-# reads, and the macros' typical views
-set corner_tags {slow SS fast FF typical TT}
-if {![dict exists $corner_tags $corner]} {
-    fail "HANDOFF_CORNER must be slow, fast or typical"
+# Check the release and the mode. Release 1.0 has models of mode func only.
+if {$release ni {1.0 1.1}} {
+    fail "HANDOFF_RELEASE must be 1.0 or 1.1, not '$release'"
 }
-set tag [dict get $corner_tags $corner]
-set platform $::env(FLOW_HOME)/platforms/asap7
-source $platform/liberty_suppressions.tcl
-set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
-dict for {family release} $releases {
-    foreach flavour {LVT RVT SLVT} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${flavour}_${tag}_nldm_$release
-    }
+if {$mode ni [expr {$release eq "1.0" ? "func" : "func shift"}]} {
+    fail "release $release has no models of mode '$mode'"
 }
-foreach macro {fakeram_256x128 fakeregfile_64x64 fakeregfile_32x46} {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
-puts "Views ($corner): $tag libraries read, macros at their typical view"
+
+# Read the corner's libraries
+source [file join [file dirname [info script]] handoff_corner.tcl]
+puts "Views ($corner, $mode): $tag libraries read, macros at their typical view"
 
 # Read the database
-puts "Views ($corner): reading $::env(HANDOFF_DB)"
+puts "Views ($corner, $mode): reading $::env(HANDOFF_DB)"
 read_db $::env(HANDOFF_DB)
 set block [ord::get_db_block]
 
@@ -57,15 +51,22 @@ foreach net [$block getNets] {
     }
 }
 
-# Extract the routed block with OpenRCX, or estimate the placed one only when told to. The ECO
-# names its own extraction rules in HANDOFF_RCX_RULES.
+# Extract the routed block with OpenRCX in mode func, or estimate the placed one only when told to.
+# The ECO names its own extraction rules in HANDOFF_RCX_RULES. Mode shift reads the corner's
+# parasitics that mode func wrote.
 set spef $handoff_dir/tpe_$corner.spef
 set rules [expr {[info exists ::env(HANDOFF_RCX_RULES)] && $::env(HANDOFF_RCX_RULES) ne "" ? $::env(HANDOFF_RCX_RULES) : "$platform/rcx_patterns.rules"}]
 if {$unrouted == 0} {
-    puts "Views ($corner): $signal_nets signal nets routed, extracting with $rules"
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef
+    if {$mode eq "func"} {
+        puts "Views ($corner, $mode): $signal_nets signal nets routed, extracting with $rules"
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $rules
+        write_spef $spef
+    } elseif {[file exists $spef]} {
+        puts "Views ($corner, $mode): $signal_nets signal nets routed, reading $spef of mode func"
+    } else {
+        fail "$spef is missing: mode func writes it first"
+    }
     read_spef $spef
     set parasitics "extracted, $spef"
 
@@ -85,35 +86,24 @@ if {$unrouted == 0} {
     if {[llength $loaded] || $partial} {
         fail "[llength $loaded] loaded drivers without parasitics ([lrange $loaded 0 4]) and $partial partly without"
     }
-    puts "Views ($corner): every loaded driver annotated from $spef, [expr {$unannotated - [llength $loaded]}] unloaded or supply drivers without a wire"
+    puts "Views ($corner, $mode): every loaded driver annotated from $spef, [expr {$unannotated - [llength $loaded]}] unloaded or supply drivers without a wire"
 } elseif {$estimate} {
-    puts "Views ($corner): $unrouted of $signal_nets signal nets have no wire; estimating parasitics from placement, so the view is an estimate"
+    puts "Views ($corner, $mode): $unrouted of $signal_nets signal nets have no wire; estimating parasitics from placement, so the view is an estimate"
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 } else {
     fail "$unrouted of $signal_nets signal nets have no wire: the database is not routed, and no parasitics are written"
 }
 
-# Read the functional constraints without port driving cells, from their own folder, counting
-# every warning. write_timing_model would count the clock port's driver into every arc.
+# Read the mode's constraints without port driving cells, from their own folder, counting every
+# warning. write_timing_model would count the clock port's driver into every arc.
 set sdc $::env(HANDOFF_SDC)
-set sdc_warnings {}
-rename sta::sta_warn sta::sta_warn_counted
-proc sta::sta_warn {id message} {
-    lappend ::sdc_warnings "$id $message"
-    sta::sta_warn_counted $id $message
-}
 set ::clock_tree_built 1
-set project_dir [pwd]
-cd [file dirname $sdc]
-read_sdc [file tail $sdc]
-cd $project_dir
-rename sta::sta_warn {}
-rename sta::sta_warn_counted sta::sta_warn
+set sdc_warnings [read_sdc_warnings $sdc]
 if {[llength $sdc_warnings]} {
     fail "$sdc read with [llength $sdc_warnings] warnings: [lrange $sdc_warnings 0 4]"
 }
-puts "Views ($corner): constraints $sdc read"
+puts "Views ($corner, $mode): constraints $sdc read"
 
 # Check that no input has a driving cell and that both clocks propagate
 set written [file tempfile written_sdc]
@@ -135,12 +125,21 @@ foreach clock {core_clk ring_clk} {
 # Report the corner's worst slack, derates and uncertainty included
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
-puts [format "Views (%s): worst setup slack %.1f ps, worst hold slack %.1f ps, parasitics %s" $corner \
+puts [format "Views (%s, %s): worst setup slack %.1f ps, worst hold slack %.1f ps, parasitics %s" $corner $mode \
     [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $parasitics]
 
-# Write the block's timing model
-set model $handoff_dir/tpe_$corner.lib
-write_timing_model -library_name tpe_$corner -cell_name tpe $model
+# Require a rising clock edge at every register clock pin
+set registers [llength [all_registers -clock_pins]]
+set unclocked [unclocked_registers]
+if {[llength $unclocked]} {
+    fail "[llength $unclocked] of $registers register clock pins reached by no rising clock edge, which the model would leave out ([lrange $unclocked 0 2])"
+}
+puts "Views ($corner, $mode): a rising clock edge reaches each of the $registers register clock pins"
+
+# Write the block's timing model, named by corner in release 1.0 and by mode and corner after it
+set library [expr {$release eq "1.0" ? "tpe_$corner" : "tpe_${mode}_$corner"}]
+set model $handoff_dir/$library.lib
+write_timing_model -library_name $library -cell_name tpe $model
 
 # Turn the supply ports, which the model lists as inputs, into supply pins at the corner's voltage,
 # as the abstract and the kit's cells have them
@@ -169,4 +168,4 @@ set arcs [regexp -all {timing\(\)} $text]
 if {$arcs == 0} {
     fail "$model has no timing arcs"
 }
-puts "PASS views ($corner): $model with $arcs timing arcs and supplies VDD at $voltage V and VSS, parasitics $parasitics"
+puts "PASS views ($corner, $mode): $model with $arcs timing arcs and supplies VDD at $voltage V and VSS, parasitics $parasitics"

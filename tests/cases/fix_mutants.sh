@@ -9,9 +9,11 @@ list=${FIX_MUTANT_LIST:-tests/cases/fix_mutants.txt}
 rm -rf "$work"
 mkdir -p "$work"
 
-# Build the bench as sign-off does, and run the given runs until one fails
+# Build the bench as sign-off does, and run the given runs until one fails. The run "xcheck" is the
+# four-state X check in Icarus. A mutant listed as surviving, with its reason, is reported and does
+# not fail the check.
 run_mutant() {
-    local name=$1 expression=$2 runs=$3
+    local name=$1 expression=$2 runs=$3 listed=$4
     local dir=$work/$name
     cp -r "$source_dir" "$dir"
     sed -i -E "$expression" "$dir/rtl/tpe_shadow.sv"
@@ -35,12 +37,25 @@ run_mutant() {
     fi
     for run in $runs; do
         local log=$dir/run_${run//[^a-z0-9_]/_}.log
+        if [ "$run" = xcheck ]; then
+            iverilog -g2012 -o "$dir/xcheck.vvp" -s tpe_xcheck_tb "$dir/tests/xcheck/tpe_xcheck_tb.sv" "$dir"/rtl/*.sv \
+                sim/*.sv > "$log" 2>&1 && timeout 300 vvp -n "$dir/xcheck.vvp" >> "$log" 2>&1 || true
+            if ! grep -q '^XCHECK PASS' "$log"; then
+                echo "PASS mutant $name: caught by the X check ($(grep -m1 'XCHECK FAIL' "$log" | cut -c1-120))"
+                return 0
+            fi
+            continue
+        fi
         timeout 300 "$dir/obj/bench" +verilator+seed+1 ${run//,/ } +period_ns=1.25 > "$log" 2>&1 || true
-        if ! tail -1 "$log" | grep -q '^BENCH PASS'; then
+        if ! grep -v '^- ' "$log" | tail -1 | grep -q '^BENCH PASS' || grep -q -E 'BENCH FAIL|%Error' "$log"; then
             echo "PASS mutant $name: caught by ${run//,/ } ($(grep -m1 -E 'ERROR|FAIL|Error' "$log" | cut -c1-120))"
             return 0
         fi
     done
+    if [ -n "$listed" ]; then
+        echo "LISTED mutant $name: survived $runs, as listed ($listed)"
+        return 0
+    fi
     echo "FAIL mutant $name: survived $runs"
     return 1
 }
@@ -49,10 +64,10 @@ run_mutant() {
 status=0
 pids=()
 names=()
-while IFS=$'\t' read -r name expression runs; do
+while IFS=$'\t' read -r name expression runs listed; do
     [[ -z "$name" || "$name" == \#* ]] && continue
     echo "Fix mutants: building $name"
-    run_mutant "$name" "$expression" "$runs" > "$work/$name.result" 2>&1 &
+    run_mutant "$name" "$expression" "$runs" "$listed" > "$work/$name.result" 2>&1 &
     pids+=($!)
     names+=("$name")
     while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
