@@ -561,6 +561,26 @@ differs from the frozen one only inside the block.
      - SIGNOFF PASS tpe_eco: setup +10.2 ps at SS, hold +8.9 ps at FF, IR
        drop 1.86% on VDD and 1.76% on VSS
 
+Release 1.1 database
+--------------------
+
+Release 1.1 adds the check of every returned beat by its whole pair index
+(interface specification, section Checking returned beats). ``make fix-eco``
+applies it as a functional ECO to the kit update's database and writes
+``results/asap7/tpe/fix/6_final.odb`` and its GDS, and ``make handoff-fix``
+writes its views in release 1.1's form into ``$(FLOW_WORK)/fix/handoff``,
+extracted with the updated kit's rules. The ports, their names, widths,
+pins, order and budgets are those of release 1.0, and the sign-off
+configuration keeps them, the outline, the clock tree and every unchanged
+cell's place. What changes at the ports is behaviour: dsc_tag[10:3] are now
+read, a beat that no fetch asked for is dropped and counted in ERR_BEAT
+instead of taking a requested one's place, and the DMA read engine's duties
+narrow to those in `What the block needs from its partners`_.
+
+The release 1.1 database is not yet signed off. Its ECO was placed and routed
+globally in run fix21, and its detailed route, sign-off and views are still
+to come.
+
 Release 1.1 set
 ---------------
 
@@ -774,6 +794,9 @@ open.
      - ``make signoff`` ran in three parts in one clean checkout (runs
        clean18 to clean20), because it takes longer than one working
        session, and not as one uninterrupted command
+   * - Release 1.1
+     - Specified, reviewed, patched and tested (run fix21). The ECO
+       database is not yet routed in detail, signed off or handed off
 
 Every check of both whole sign-off runs passes, among them setup, hold,
 slew, clock-pin slew, crossings, routing, DRC, LVS, port register skew and

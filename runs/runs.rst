@@ -222,6 +222,26 @@ decap. Area is standard cells plus the six macros.
      - 0 by the router; none in sign-off's check
      - as kit19
      - 66,581 (check-cells); 673 frozen cells changed beyond the 7,695 banned ones (1.02%)
+   * - `handoff21 <handoff21.rst>`_
+     - kit19's database of the clean build; hand-off scripts of b5e6b25
+     - release 1.1's hand-off form on the kit update's database, all 56 checks of the job passed
+     - shift +4,779.4 (equal to sign-off's)
+     - not run
+     - shift +8.9 (fast corner, equal to sign-off's)
+     - not run
+     - not run
+     - as kit19
+     - as kit19
+   * - `fix21 <fix21.rst>`_
+     - release 1.1 patch of bc0b9de on 2bc94b9; ECO scripts of b5e6b25
+     - functional ECO on kit19's database: patched, placed, global route of the 10,346 changed nets; detailed route not finished in the session
+     - −4.5 (estimated before routing)
+     - −11.2
+     - +10.0 (estimated before routing)
+     - 468 (max 2 on one edge)
+     - not run
+     - not measured
+     - 73,812 at global route (check-cells, +2.3% of release 1.1's planned 72,137); SLVT 3.97%
    * - CI flow run
      - d139ac9, INFLIGHT_ENTRIES 16
      - global placement

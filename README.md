@@ -12,6 +12,8 @@ The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc
 
 The RTL is frozen at 9905b2f with INFLIGHT_ENTRIES 16 and the outline of e0643d4 (die 139.590 x 209.385 um), with one change since, 2bc94b9, which rewrites the window clock gates' enables and is proven equal to the frozen RTL (`make freeze-equiv`). close17 took that RTL with flow fixes for close16's four misses (hold on input paths, one slew net, clock-pin slew at the ring reset synchronizer, and a scan chain that passed a synchronizer's first stage to the lockup latch) to GDS. The kit update ECO (kit19) replaces the banned cells of close17's layout, repairs timing under the new capacitance and routes it again in full, with guides for the link nets of split cells.
 
+**Release 1.1**, in progress, checks every returned descriptor beat against its ring's fetches by the whole pair index and the marked halves, and drops and counts in ERR_BEAT every beat that no fetch asked for (interface specification, section Checking returned beats). Release 1.0 placed a beat by its ring and dsc_tag[2:0] only, so one wrong beat from the DMA read engine could take the place of a requested one. The change was reviewed before its RTL (review rows R19 to R26), and it is a functional ECO on the kit update's database: the RTL, bench and X check changes are patches in eco/fix/ applied to a copy (`make fix-src`), so that release 1.0 still builds unchanged. Its status is in the table after release 1.0's.
+
 The Run column names the run that first measured a figure, and "and release" means that the release run gave the same figure.
 
 | Target | Specification | Measured | Run | Commit |
@@ -47,11 +49,22 @@ The Run column names the run that first measured a figure, and "and release" mea
 | Kit update ECO: IR drop, slew, instances, SLVT | as for the frozen level | 1.86% on VDD and 1.76% on VSS; worst slew 0.2917 ns at SS; 66,581 instances (+1.4% of the planned size); SLVT 2.7% | [kit19](runs/kit19.rst) and release | as above |
 | Hand-off views | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC by mode and the register map, for the frozen and the ECO database | both sets written from the release build, 18 of 18 checks of the job passing on each (`make handoff`, `make handoff-eco`) | [close17](runs/close17.rst), [kit19](runs/kit19.rst) and release ([clean20](runs/clean20.rst)) | release: 9889eb8 |
 
+Release 1.1, functional ECO on the kit update's database (run [fix21](runs/fix21.rst)):
+
+| Target | Specification | Measured | Run | Commit |
+| --- | --- | --- | --- | --- |
+| Bench on the patched RTL | every run passes | 12 of 12 runs pass, with a case for every outcome of the beat check; 9 of the new cases fail on release 1.0's RTL | [fix21](runs/fix21.rst) | bc0b9de |
+| Sign-off's lock, design, bench, coverage and mutants on level tpe_fix | pass | pass; the one survivor is release 1.0's `u_cdc.release_wait` | [fix21](runs/fix21.rst) | bc0b9de |
+| Mutants of the new logic | every one caught | 9 of 13 caught by the bench and 1 by the X check (first runs, before the bench gained copies at every spacing); `late_stage_ignored` and `no_window_check` survive, and `range_ignored` is equivalent by reasoning | [fix21](runs/fix21.rst) | b5e6b25 |
+| Modules that the patch leaves alone | equal to the freeze | 12 of 15 byte for byte equal (`make freeze-equiv-fix`); every scheduler register proven unchanged by equivalence induction | [fix21](runs/fix21.rst) | bc0b9de |
+| Sign-off of the ECO database on the updated kit | SIGNOFF PASS tpe_fix | not run yet: the ECO has not been routed to the end | [fix21](runs/fix21.rst) | |
+
 ## What is closed and what is open
 
 Closed: release 1.0, whose release run from a clean checkout signed off both levels and passed the release bars on both (runs clean18 to clean20); the frozen RTL at INFLIGHT_ENTRIES 16 and its one proven change, the reference model and the bench (every run passes on the RTL and on the synthesized and final netlists, with coverage and mutants above their bars and the ERR_BEAT bound after a ring's disable checked, review row R18), equivalence of the final netlist, constraints for modes func and shift, and the whole frozen level to GDS with SIGNOFF PASS (run close17, and the release run). The hand-off views are built on the release build's final database (`make handoff`, all 18 of its checks pass). The project's own checks pass on that database: the four-state reset run (`make xcheck`), the freeze proof (`make freeze-equiv`), the floorplan and scan targets with the reserved M7 tracks (`make check-floorplan`), the instance count against the planned size and the SLVT share (`make check-cells`), the scan shift through every chain (`make scan-shift`) and the IR sources (`make check-power-sources`). The kit update ECO gives SIGNOFF PASS on the updated kit (run kit19, and the release run), with its own checks (`make check-eco` and the floorplan, cell, scan shift and IR source checks) passing on its database and its hand-off views built and checked (`make handoff-eco`). Each own check is seen to fail on a bad input by its `-rejects` target.
 
 Open:
+- Release 1.1 is not signed off. Its specification, review, RTL patch, bench and ECO stage are written and its function checks pass, but the ECO database has not been routed to the end, so tpe_fix's sign-off, `make check-fix`, the hand-off set (`make handoff-fix`) and the release run of 1.1 are still to come ([fix21](runs/fix21.rst)). Two mutants of the new logic survive the bench, and one is equivalent by reasoning: the in-ring term of the whole-index match is redundant logic.
 - Setup at SS is 24.2 ps at sign-off, 0.8 ps under the 25 ps that the plan keeps for the kit update. On close17 the updated capacitance alone took setup from +25.3 to +4.9 ps on the flow's extraction.
 - Hold at FF is 5.8 ps, under the flow's 10 ps margin, on a scan input inside the ring scheduler. The flow met the margin on the global routes' estimates only. On the ECO database hold at FF is 8.9 ps, also under 10 ps, and setup at SS is 10.2 ps against the 10 ps that the ECO's setup repair keeps.
 - `make signoff` has not run as one uninterrupted command. The release run was made in three parts over three working sessions in one clean checkout and build folder ([clean18](runs/clean18.rst), [clean19](runs/clean19.rst), [clean20](runs/clean20.rst)), which took 8 h 2 min together, each beside other runs of the project. Its two detailed routes took 4 h 19 min of that, with 23 h 23 min and 22 h 35 min of CPU time, and the runs beside them added only minutes ([clean20](runs/clean20.rst)). The release run of 1.1 is to be made alone as one command and recorded. The parts were `make global-route` (clean18), `make signoff` (clean19, which finished the frozen half and stopped in the ECO's route) and `make eco-route` followed by `make signoff-eco` (clean20). Each part found the stages before it up to date by content, and every database equals those of close17 and kit19 byte for byte.
