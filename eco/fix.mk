@@ -24,6 +24,8 @@ fix-help:
 	@echo "make xcheck-fix    the reset X check on the patched RTL, with a beat for a ring never enabled"
 	@echo "make xcheck-fix-rejects  the same check on a copy whose idle rings return beats, which must fail"
 	@echo "make test-fix      sign-off's lock, design, bench, mutant and coverage checks of release 1.1"
+	@echo "make fix-mutants   the mutants of the new logic, each of which the bench or the X check must catch"
+	@echo "make fix-mutants-rejects  the same check on a mutant that changes nothing, which must fail"
 	@echo "make check-fix     banned instances, moved cells and taps of the functional ECO against the kit update ECO"
 	@echo "make check-fix-rejects  the check on copies with a moved cell, a moved tap and a banned cell"
 	@echo "make signoff-fix   sign-off of the functional ECO on the updated kit and the own checks on it"
@@ -227,3 +229,17 @@ handoff-fix: fix-eco
 	$(MAKE) --no-print-directory handoff HANDOFF_DB=$(fix_db) HANDOFF_GDS=$(FIX_RESULTS)/6_final.gds \
 	    HANDOFF_DIR=$(FIX_WORK)/handoff HANDOFF_WORK=$(FIX_WORK)/handoff_work HANDOFF_RELEASE=1.1 \
 	    HANDOFF_RCX_RULES=$(abspath $(FIX_KIT))/rcx_patterns.rules
+
+# Build each mutant of the new logic listed in tests/cases/fix_mutants.txt and require the bench or the
+# X check to catch it
+.PHONY: fix-mutants
+fix-mutants: fix-src
+	FIX_MUTANT_WORK=$(FIX_WORK)/mutants tests/cases/fix_mutants.sh
+
+# Run the same check on a mutant that changes nothing, which must survive and fail the check
+.PHONY: fix-mutants-rejects
+fix-mutants-rejects: fix-src
+	{ FIX_MUTANT_LIST=tests/cases/fix_mutants_noop.txt FIX_MUTANT_WORK=$(FIX_WORK)/mutants-rejects \
+	    tests/cases/fix_mutants.sh; echo "exit status $$?"; } 2>&1 | tee $(FIX_WORK)/mutants-rejects.log
+	grep -q '^FAIL mutant operands_swapped: survived' $(FIX_WORK)/mutants-rejects.log
+	! grep -q '^exit status 0$$' $(FIX_WORK)/mutants-rejects.log

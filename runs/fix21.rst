@@ -137,3 +137,36 @@ pairs, copies while the first copy's descriptors are held in the shadow
 (by CTRL.ENABLE = 0 and by atq_ready = 0), and first beats that wait behind
 reads of their bank pair. Every run still passes on the patched RTL, in
 about 16 s for the 12 runs.
+
+With this bench all 13 mutants of the new logic were run again
+(tests/cases/fix_mutants.sh, bench of 43cec8f): 11 caught by the bench, one
+(a disabled ring returning a beat with its count at 0) by the X check, and
+``range_ignored`` survived, as listed. A list with one mutant that changes
+nothing (operands of an AND swapped) made the check fail:
+
+.. code-block:: text
+
+   FAIL mutant operands_swapped: survived +test=errors
+   FIX MUTANTS FAIL
+
+CI
+==
+
+``.ci/run`` on a clean clone of 43cec8f with an empty HOME passed in
+1,001 s. Release 1.1's part (updated kit from the synthesized netlist,
+``make test-fix`` on 4 cores, ``make xcheck-fix xcheck-fix-rejects``) took
+640 s beside global placement. Four mutant builds ran beside the first
+13 minutes.
+
+Not run
+=======
+
+The detailed route, the threshold voltage swaps, GDS, ``make signoff-fix``,
+``make check-fix`` on the ECO database, ``make handoff-fix`` and the release
+run of 1.1. ``make signoff`` fails at signoff-fix until they are done.
+signoff/tpe_fix.toml lists no exception under [frozen] yet, so its frozen
+placement and clock tree items will name the removed cells and new flops in
+its first run. One ECO trial stopped once with ``invalid command name
+"listme"`` in the session that applies the patch, right after the cone
+analysis, and the same inputs ran through in the next trial; the cause was
+not found.

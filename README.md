@@ -55,7 +55,7 @@ Release 1.1, functional ECO on the kit update's database (run [fix21](runs/fix21
 | --- | --- | --- | --- | --- |
 | Bench on the patched RTL | every run passes | 12 of 12 runs pass, with a case for every outcome of the beat check; 9 of the new cases fail on release 1.0's RTL | [fix21](runs/fix21.rst) | bc0b9de |
 | Sign-off's lock, design, bench, coverage and mutants on level tpe_fix | pass | pass; the one survivor is release 1.0's `u_cdc.release_wait` | [fix21](runs/fix21.rst) | bc0b9de |
-| Mutants of the new logic | every one caught | 9 of 13 caught by the bench and 1 by the X check (first runs, before the bench gained copies at every spacing); `late_stage_ignored` and `no_window_check` survive, and `range_ignored` is equivalent by reasoning | [fix21](runs/fix21.rst) | b5e6b25 |
+| Mutants of the new logic | every one caught | 11 of 13 caught by the bench and 1 by the X check (`tests/cases/fix_mutants.sh`); `range_ignored` survives as listed, equivalent by reasoning; a mutant that changes nothing makes the check fail | [fix21](runs/fix21.rst) | 43cec8f |
 | Modules that the patch leaves alone | equal to the freeze | 12 of 15 byte for byte equal (`make freeze-equiv-fix`); every scheduler register proven unchanged by equivalence induction | [fix21](runs/fix21.rst) | bc0b9de |
 | Sign-off of the ECO database on the updated kit | SIGNOFF PASS tpe_fix | not run yet: the ECO has not been routed to the end | [fix21](runs/fix21.rst) | |
 
@@ -64,7 +64,7 @@ Release 1.1, functional ECO on the kit update's database (run [fix21](runs/fix21
 Closed: release 1.0, whose release run from a clean checkout signed off both levels and passed the release bars on both (runs clean18 to clean20); the frozen RTL at INFLIGHT_ENTRIES 16 and its one proven change, the reference model and the bench (every run passes on the RTL and on the synthesized and final netlists, with coverage and mutants above their bars and the ERR_BEAT bound after a ring's disable checked, review row R18), equivalence of the final netlist, constraints for modes func and shift, and the whole frozen level to GDS with SIGNOFF PASS (run close17, and the release run). The hand-off views are built on the release build's final database (`make handoff`, all 18 of its checks pass). The project's own checks pass on that database: the four-state reset run (`make xcheck`), the freeze proof (`make freeze-equiv`), the floorplan and scan targets with the reserved M7 tracks (`make check-floorplan`), the instance count against the planned size and the SLVT share (`make check-cells`), the scan shift through every chain (`make scan-shift`) and the IR sources (`make check-power-sources`). The kit update ECO gives SIGNOFF PASS on the updated kit (run kit19, and the release run), with its own checks (`make check-eco` and the floorplan, cell, scan shift and IR source checks) passing on its database and its hand-off views built and checked (`make handoff-eco`). Each own check is seen to fail on a bad input by its `-rejects` target.
 
 Open:
-- Release 1.1 is not signed off. Its specification, review, RTL patch, bench and ECO stage are written and its function checks pass, but the ECO database has not been routed to the end, so tpe_fix's sign-off, `make check-fix`, the hand-off set (`make handoff-fix`) and the release run of 1.1 are still to come ([fix21](runs/fix21.rst)). Two mutants of the new logic survive the bench, and one is equivalent by reasoning: the in-ring term of the whole-index match is redundant logic.
+- Release 1.1 is not signed off. Its specification, review, RTL patch, bench and ECO stage are written and its function checks pass, but the ECO database has not been routed to the end, so tpe_fix's sign-off, `make check-fix`, the hand-off set (`make handoff-fix`) and the release run of 1.1 are still to come ([fix21](runs/fix21.rst)). One mutant of the new logic is equivalent by reasoning, because the in-ring term of the whole-index match is redundant logic.
 - Setup at SS is 24.2 ps at sign-off, 0.8 ps under the 25 ps that the plan keeps for the kit update. On close17 the updated capacitance alone took setup from +25.3 to +4.9 ps on the flow's extraction.
 - Hold at FF is 5.8 ps, under the flow's 10 ps margin, on a scan input inside the ring scheduler. The flow met the margin on the global routes' estimates only. On the ECO database hold at FF is 8.9 ps, also under 10 ps, and setup at SS is 10.2 ps against the 10 ps that the ECO's setup repair keeps.
 - `make signoff` has not run as one uninterrupted command. The release run was made in three parts over three working sessions in one clean checkout and build folder ([clean18](runs/clean18.rst), [clean19](runs/clean19.rst), [clean20](runs/clean20.rst)), which took 8 h 2 min together, each beside other runs of the project. Its two detailed routes took 4 h 19 min of that, with 23 h 23 min and 22 h 35 min of CPU time, and the runs beside them added only minutes ([clean20](runs/clean20.rst)). The release run of 1.1 is to be made alone as one command and recorded. The parts were `make global-route` (clean18), `make signoff` (clean19, which finished the frozen half and stopped in the ECO's route) and `make eco-route` followed by `make signoff-eco` (clean20). Each part found the stages before it up to date by content, and every database equals those of close17 and kit19 byte for byte.
@@ -78,9 +78,11 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs these parts side by side, each with its own log in build/ci: `signoff run signoff/tpe.toml --only lock,design,bench,mutants,coverage` on 6 cores, the four-state reset check (`make xcheck xcheck-rejects`), and the flow through global placement. The IR source comparison (`make check-power-sources check-power-sources-rejects`) runs on the floorplan while global placement runs. After placement, the flow and floorplan checks (`make check-flow check-floorplan check-floorplan-rejects`) and `signoff run --early` on the placed database run together. At the end the logs are printed in a fixed order, followed by each part's result and time. `make test` runs the sign-off part alone, on `SIGNOFF_JOBS` cores if you set it. CI passes `SKIP_REPORT_METRICS=1` to the flow's parts in the environment, which skips the flow's timing reports and leaves results and stamps as they are, and the flow runs the floorplan's macro, tap cell and grid steps in one session and the first placement with pin placement in another. On a clean clone of 072107a with an empty HOME and no other job on the machine, CI passed in 16 min 58 s (floorplan 6 min 44 s, global placement 7 min 52 s, placed checks 2 min 22 s in sequence; the sign-off part, 6 min 6 s, runs beside them), within the aim of 20 minutes. Before these changes a clean clone of 873394a took 23 min 6 s.
+It runs these parts side by side, each with its own log in build/ci: `signoff run signoff/tpe.toml --only lock,design,bench,mutants,coverage` on 6 cores, the four-state reset check (`make xcheck xcheck-rejects`), and the flow through global placement. The IR source comparison (`make check-power-sources check-power-sources-rejects`) runs on the floorplan while global placement runs, and so does release 1.1's part, which derives the updated kit from the synthesized netlist and runs `make test-fix` (the same sign-off checks on level tpe_fix, on 4 cores) and `make xcheck-fix xcheck-fix-rejects`. After placement, the flow and floorplan checks (`make check-flow check-floorplan check-floorplan-rejects`) and `signoff run --early` on the placed database run together. At the end the logs are printed in a fixed order, followed by each part's result and time. `make test` runs the sign-off part alone, on `SIGNOFF_JOBS` cores if you set it. CI passes `SKIP_REPORT_METRICS=1` to the flow's parts in the environment, which skips the flow's timing reports and leaves results and stamps as they are, and the flow runs the floorplan's macro, tap cell and grid steps in one session and the first placement with pin placement in another. On a clean clone of 43cec8f with an empty HOME and four mutant builds beside it for its first 13 minutes, CI passed in 16 min 41 s (floorplan 6 min 0 s, global placement 8 min 11 s, placed checks 2 min 5 s in sequence; the sign-off part, 5 min 24 s, and release 1.1's part, 10 min 40 s, run beside them), within the aim of 20 minutes.
 
 `make signoff-frozen` builds the level to GDS and runs `signoff run --record` and the project's own checks on the final database. `make signoff` does that and then `make signoff-eco`, which builds the kit update ECO on the final database (`make eco`), runs `signoff run signoff/tpe_eco.toml --record` on it and then the own checks on the ECO database (`make check-eco` and the floorplan, cell, scan shift and IR source checks). `make eco` is redone only when the content of its inputs changes (the frozen database, the derived kit, the ECO scripts, the flow's settings and constraints, and the margins). `make eco-route` restarts the ECO from its written global route and `make eco-timing` from its routed database, for a run that was stopped there. `make handoff` writes the views of the final database for the top level, and `make handoff-eco` those of the ECO database, extracted with the updated kit's rules. Flow stages are targets of their own (`make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make timing-eco`, `make final`), each redone only when the content of its inputs changes, and `FLOW_WORK` names the build folder. Make runs each flow stage on the thread count of the release run, 8 threads up to global routing and 14 from detailed routing on, with every session of the kit update ECO on 14, whatever NUM_CORES says, because the router's result can change with its thread count. `FLOW_THREADS=N` runs every stage on N threads instead, for a run that need not repeat the recorded databases, and a stage built that way is not built again when the count changes back. NUM_CORES sets the threads of the hand-off views only. Earlier runs used other counts: gap16 and close16 routed on 10 threads, kit17's ECO ran on 8 and kit18's setup repair on 4. `make signoff-frozen` and `make signoff-eco` run sign-off on 8 jobs unless SIGNOFF_JOBS is set. Pass SIGNOFF_JOBS in the environment, not on make's command line, where it would count as a flow setting. Other targets: `make lint`, `make check-cells`, `make scan-shift`, `make update-power-sources` (writes the IR sources for a new floorplan into the sign-off configuration), and `make help`.
+
+Release 1.1 has targets of its own. `make fix-src` applies the patches in eco/fix/ to a copy of the frozen sources in build/fix/src, which level tpe_fix reads (eco/fix/design.json). `make fix-eco` synthesizes that copy with the frozen settings and patches the changed cones into the kit update's database, redone only when the content of its inputs changes, and `make fix-route` restarts it from its global route. `make signoff-fix` runs `signoff run signoff/tpe_fix.toml --record` on the result with the own checks (`make check-fix`, the X check and freeze proof of the patched RTL, and the floorplan, cell, scan shift and IR source checks), and `make handoff-fix` writes its views in release 1.1's form. `make test-fix`, `make fix-mutants` and their `-rejects` targets test the patched RTL and bench.
 
 | Folder | Contents |
 | --- | --- |
@@ -90,7 +92,7 @@ It runs these parts side by side, each with its own log in build/ci: `signoff ru
 | constraints/ | SDC by clock and interface, entry points func.sdc, shift.sdc and flow.sdc |
 | flow/ | ORFS settings by stage and the project's hooks |
 | scripts/ | flow, floorplan, cell, freeze and scan shift checks, IR drop by layer, hand-off views, layout picture |
-| eco/ | the kit update: derived kit, ECO stage, its check |
+| eco/ | the kit update: derived kit, ECO stage, its check; release 1.1's patches (eco/fix/), functional ECO stage and its check |
 | signoff/ | sign-off configuration, the specification's limits and the open items |
 | tests/ | inputs that the project's own checks must reject, and the four-state bench |
 | runs/ | run table, run records and pictures |
