@@ -979,6 +979,17 @@ The core side's branch for a request that falls before the core has answered
 (a ring reset within the one to six core cycles of an access) is not reached
 by any run. Coverage stays above its bar without it.
 
+Release 1.1's bench is release 1.0's with the patch in eco/fix, and it keeps
+the twelve runs. The errors, enable, reset_core and reset_ring runs gained a
+case for every outcome of the beat check, among them second copies at every
+spacing from 1 to 8 edges and while the first copy's descriptors are held in
+the shadow. tests/cases/fix_mutants.txt lists 13 mutants of the new logic,
+and ``make fix-mutants`` requires the bench or the X check to catch each.
+One is listed as surviving: the in-ring term of the whole-index compare is
+redundant, because an enabled ring's parse index lies within its size, so an
+index that matches it or its successor is always in the ring. This rests on
+reasoning, not on a proof.
+
 Two of the project's own checks run in CI besides sign-off. ``make xcheck``
 runs the RTL in Icarus from an unknown state and requires that no control
 output is unknown in or after reset. ``make check-floorplan`` holds the
