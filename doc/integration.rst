@@ -480,7 +480,7 @@ instead, which is described in `Release 1.1 set`_.
      - scripts/handoff_sdc.tcl
      - The SDC of each mode with the project's files inlined. It keeps one
        line, ``source /opt/signoff/sdc.tcl``, which defines at_mean_arrival,
-       so it reads only where that helper is installed.
+       so it reads only where that script is installed.
    * - Register map
      - tpe_interface.rst
      - copied by make handoff
@@ -617,8 +617,8 @@ and the constraints differ.
 A budget counts from the mean clock arrival at the block's registers, and
 that arrival differs by corner. The job therefore reads each mode's
 constraints in OpenROAD on the handed-off database with the corner's
-parasitics, where the sign-off helper picks the register nearest the mean
-arrival. It then writes the constraints back with that register's clock
+parasitics, where the sign-off tool's SDC procedure picks the register
+nearest the mean arrival. It then writes the constraints back with that register's clock
 arrival in each port delay, as OpenSTA takes a reference pin. A -max delay
 takes the late arrival and a -min delay the early one. An input delay is the
 budget plus the arrival, and an output delay is the budget less the arrival.
