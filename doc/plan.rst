@@ -745,7 +745,10 @@ the table and prints the totals given below it.
 
 Logic includes 67 tie cells. The eight at the top level are the scan
 outputs' tie cells, whose buffers the scan stitching removed with the tie
-connection, so they drive nothing. The lockup latch is
+connection, so they drive nothing in gap16. In the release build (run
+clean18, read stage by stage) the floorplan holds 67 tie cells and every
+database from the scan stitching on holds 59, each with a load: the release
+database has no tie cell that drives nothing. The lockup latch is
 counted with u_ring_sched, and the other four flops are the reset
 synchronizers' asynchronous flops. The clock tree holds 1,465 buffers of the
 tree builder, the six macro clock buffers, 804 balancing loads and 28 delay
@@ -913,8 +916,9 @@ and routes only the changed nets.
   The cones of the changed inputs are copied from the new netlist into the
   database under new names, down to registers, macros, clock gates and
   ports, and the changed inputs are moved onto them. The gates that the
-  moved inputs leave driving nothing are swept, and so are the scan
-  outputs' eight tie cells.
+  moved inputs leave driving nothing are swept, and so is any tie cell that
+  drives nothing. The kit update's database holds none (section Planned
+  size), so the ECO removes no tie cell.
 * New registers become scan flops of the same drive and threshold voltage.
   Each joins the leaf of its clock tree whose buffer is nearest, and the
   chain after the nearest register on that leaf.
@@ -925,6 +929,12 @@ and routes only the changed nets.
   by a detailed route of the nets whose pins changed, and the threshold
   voltage swaps of the kit update's timing stage then repair setup on the
   routed and extracted design.
+* Sign-off's frozen check allows exactly the new flops, which change the
+  clock tree's sinks, and the removed cells, which change the placement.
+  eco/fix_except.tcl writes both lists from the two databases into
+  signoff/tpe_fix.except.toml (``make update-fix-except``), which the
+  sign-off configuration includes, and ``make check-fix-except`` compares
+  the committed file with the lists of the database that is signed off.
 
 The patched RTL synthesizes to 65,077 cells, where the frozen RTL gave 59,229
 (both with the frozen settings), so release 1.1's planned size is the frozen

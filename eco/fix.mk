@@ -28,6 +28,9 @@ fix-help:
 	@echo "make fix-mutants-rejects  the same check on a mutant that changes nothing, which must fail"
 	@echo "make check-fix     banned instances, moved cells and taps of the functional ECO against the kit update ECO"
 	@echo "make check-fix-rejects  the check on copies with a moved cell, a moved tap and a banned cell"
+	@echo "make update-fix-except  write the new flops and removed cells into signoff/tpe_fix.except.toml"
+	@echo "make check-fix-except  signoff/tpe_fix.except.toml against the new flops and removed cells of the ECO"
+	@echo "make check-fix-except-rejects  the comparison on a copy without one removed cell, which must fail"
 	@echo "make signoff-fix   sign-off of the functional ECO on the updated kit and the own checks on it"
 	@echo "make handoff-fix   the hand-off views of release 1.1's database in the fix work folder"
 
@@ -88,7 +91,7 @@ fix_flow_make = $(fix_env) $(FLOW_MAKE) FLOW_VARIANT=fix NUM_CORES=$(flow_route_
 # settings and constraints, and the margins, by content
 fix_stamp = { sha256sum $(FIX_START)/6_final.odb $(FIX_START)/6_final.spef $(FIX_RESULTS)/1_2_yosys.v \
     $(FIX_KIT)/banned_cells.txt $(FIX_KIT)/setRC.tcl $(FIX_KIT)/rcx_patterns.rules eco/fix.tcl eco/fix_changes.sh eco/fix/registers.txt eco/eco.tcl \
-    flow/eco_route.tcl $(FLOW_CONFIG) $(flow_sdc) | cut -d' ' -f1; \
+    flow/eco_route.tcl eco/fix_open_nets.tcl eco/fix/route_pins.txt $(FLOW_CONFIG) $(flow_sdc) | cut -d' ' -f1; \
     echo 'margins $(FIX_SETUP_MARGIN) $(FIX_HOLD_MARGIN) $(FIX_PLACE_DENSITY)'; } | sha256sum
 
 # Run the ECO again only when one of its inputs has changed
@@ -115,10 +118,12 @@ fix-run: fix-src
 	$(fix_flow_make) run RUN_SCRIPT=eco/fix.tcl RUN_LOG_NAME_STEM=6_fix
 	$(MAKE) --no-print-directory fix-route
 
-# Route and finish again from the ECO's global route
+# Route and finish again from the ECO's global route, with the nets of the listed pins opened first
 .PHONY: fix-route
 fix-route:
-	ECO_ROUTE="$(FIX_RESULTS)/6_fix_grt.odb $(FIX_RESULTS)/6_fix_routed.odb" \
+	FIX_OPEN_IN=$(FIX_RESULTS)/6_fix_grt.odb FIX_OPEN_OUT=$(FIX_RESULTS)/6_fix_open.odb FIX_OPEN_PINS=eco/fix/route_pins.txt \
+	    openroad -no_init -no_splash -exit eco/fix_open_nets.tcl
+	ECO_ROUTE="$(FIX_RESULTS)/6_fix_open.odb $(FIX_RESULTS)/6_fix_routed.odb" \
 	    $(fix_flow_make) run RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_eco_fix_route
 	ECO_TIMING="$(FIX_RESULTS)/6_fix_routed.odb $(FIX_RESULTS)/6_1_fill.odb" \
 	    $(fix_flow_make) run RUN_SCRIPT=eco/eco.tcl RUN_LOG_NAME_STEM=6_eco_fix_timing
@@ -186,6 +191,42 @@ check-fix-rejects: $(if $(FIX_DB),,fix-eco)
 	grep -q '^PASS moved' $(FIX_WORK)/cases/fix_banned_cell.log
 	! grep -q '^exit status 0$$' $(FIX_WORK)/cases/fix_banned_cell.log
 
+# The [frozen] exceptions of release 1.1's sign-off: the new flops and the removed cells, generated
+# from the two databases by eco/fix_except.tcl. update-fix-except writes the committed file, and
+# check-fix-except compares it with a new one, or FIX_EXCEPT_FILE with it.
+FIX_EXCEPT      := signoff/tpe_fix.except.toml
+fix_except_make  = FIX_START_DB=$(fix_start_db) FIX_DB=$(fix_db) FIX_EXCEPT_OUT=$(FIX_WORK)/except.toml \
+    openroad -no_init -no_splash -exit eco/fix_except.tcl
+
+.PHONY: fix-except
+fix-except: $(if $(FIX_DB),,fix-eco)
+	mkdir -p $(FIX_WORK)
+	$(fix_except_make)
+
+.PHONY: update-fix-except
+update-fix-except: fix-except
+	cp $(FIX_WORK)/except.toml $(FIX_EXCEPT)
+
+.PHONY: check-fix-except
+check-fix-except: fix-except
+	@if cmp -s $(or $(FIX_EXCEPT_FILE),$(FIX_EXCEPT)) $(FIX_WORK)/except.toml; then \
+	    echo "PASS fix except: $(or $(FIX_EXCEPT_FILE),$(FIX_EXCEPT)) lists the new flops and removed cells of $(fix_db)"; \
+	else \
+	    echo "FAIL fix except: $(or $(FIX_EXCEPT_FILE),$(FIX_EXCEPT)) differs from the new flops and removed cells of $(fix_db)"; \
+	    exit 1; \
+	fi
+
+# Drop one removed cell from a copy of the exceptions and require the comparison to fail
+.PHONY: check-fix-except-rejects
+check-fix-except-rejects: fix-except
+	mkdir -p $(FIX_WORK)/cases
+	awk '/^    "_[0-9]+_",$$/ && !dropped { dropped = 1; next } { print }' $(FIX_EXCEPT) > $(FIX_WORK)/cases/except_dropped.toml
+	test "$$(wc -l < $(FIX_WORK)/cases/except_dropped.toml)" -eq "$$(($$(wc -l < $(FIX_EXCEPT)) - 1))"
+	{ $(MAKE) --no-print-directory check-fix-except FIX_DB=$(fix_db) FIX_EXCEPT_FILE=$(FIX_WORK)/cases/except_dropped.toml; \
+	    echo "exit status $$?"; } 2>&1 | tee $(FIX_WORK)/cases/except_dropped.log
+	grep -q '^FAIL fix except' $(FIX_WORK)/cases/except_dropped.log
+	! grep -q '^exit status 0$$' $(FIX_WORK)/cases/except_dropped.log
+
 # Release 1.1's planned size, the frozen planned size scaled by the synthesized netlists' cell counts
 # (doc/plan.rst, section Functional ECO)
 FIX_PLANNED_INSTANCES := 72137
@@ -199,6 +240,7 @@ signoff-fix: fix-eco
 	signoff run signoff/tpe_fix.toml -D start=$(FIX_START) -D fix=$(FIX_RESULTS) -D kit=$(FIX_KIT) \
 	    $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) --out build/signoff/tpe_fix --record || status=1; \
 	$(MAKE) --no-print-directory check-fix FIX_DB=$(fix_db) || status=1; \
+	$(MAKE) --no-print-directory check-fix-except FIX_DB=$(fix_db) || status=1; \
 	$(MAKE) --no-print-directory xcheck-fix || status=1; \
 	$(MAKE) --no-print-directory freeze-equiv-fix || status=1; \
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_DB=$(fix_db) \

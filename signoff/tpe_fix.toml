@@ -1,5 +1,6 @@
 # Hyderabad-TPE release 1.1 sign-off configuration
-include = "signoff/tpe.limits.toml"
+# The locked limits, and the [frozen] exceptions that make update-fix-except generates
+include = ["signoff/tpe.limits.toml", "signoff/tpe_fix.except.toml"]
 design = "eco/fix/design.json"
 patience = 4
 
@@ -37,8 +38,7 @@ rcx = "$kit/rcx_patterns.rules"
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
-except = []
-reason = "the beat check is patched into the kit update's routed design with new cells in free space; everything that the top level sees stays as it was"
+reason = "the beat check is patched into the kit update's routed design with new cells in free space; everything that the top level sees stays as it was. Excepted: the new scan flops, which join the nearest leaf of the core clock tree, and the cells that drive nothing once the new cones replace the old drop and landing logic"
 
 # Changed cells and nets, recorded; the project's check-fix reports them
 [[goal]]
