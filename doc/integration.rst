@@ -578,8 +578,8 @@ instead of taking a requested one's place, and the DMA read engine's duties
 narrow to those in `What the block needs from its partners`_.
 
 The release 1.1 database is not yet signed off. Its ECO was placed and routed
-globally in run fix21, and its detailed route, sign-off and views are still
-to come.
+globally in run fix21; the detailed route of the changed nets stopped twice
+in run fix22 before its end, so its sign-off and views are still to come.
 
 Release 1.1 set
 ---------------

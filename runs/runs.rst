@@ -232,6 +232,16 @@ decap. Area is standard cells plus the six macros.
      - not run
      - as kit19
      - as kit19
+   * - `fix22 <fix22.rst>`_
+     - fix21's database; ECO scripts of 790634e
+     - release 1.1's detailed route of the changed nets: two attempts stopped in the third pass (DRT-1231 on unchanged nets), passes 0 and 1 routed again and saved; tpe_fix's frozen check on the global route
+     - not measured
+     - not measured
+     - not measured
+     - 468, as fix21
+     - not run; the router left 11,593 violations after its second pass
+     - not measured
+     - 73,812, as fix21
    * - `fix21 <fix21.rst>`_
      - release 1.1 patch of bc0b9de on 2bc94b9; ECO scripts of b5e6b25
      - functional ECO on kit19's database: patched, placed, global route of the 10,346 changed nets; detailed route not finished in the session

@@ -49,7 +49,7 @@ The Run column names the run that first measured a figure, and "and release" mea
 | Kit update ECO: IR drop, slew, instances, SLVT | as for the frozen level | 1.86% on VDD and 1.76% on VSS; worst slew 0.2917 ns at SS; 66,581 instances (+1.4% of the planned size); SLVT 2.7% | [kit19](runs/kit19.rst) and release | as above |
 | Hand-off views | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC by mode and the register map, for the frozen and the ECO database | both sets written from the release build, 18 of 18 checks of the job passing on each (`make handoff`, `make handoff-eco`) | [close17](runs/close17.rst), [kit19](runs/kit19.rst) and release ([clean20](runs/clean20.rst)) | release: 9889eb8 |
 
-Release 1.1, functional ECO on the kit update's database (run [fix21](runs/fix21.rst)):
+Release 1.1, functional ECO on the kit update's database (runs [fix21](runs/fix21.rst) and [fix22](runs/fix22.rst)):
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
@@ -57,14 +57,17 @@ Release 1.1, functional ECO on the kit update's database (run [fix21](runs/fix21
 | Sign-off's lock, design, bench, coverage and mutants on level tpe_fix | pass | pass; the one survivor is release 1.0's `u_cdc.release_wait` | [fix21](runs/fix21.rst) | bc0b9de |
 | Mutants of the new logic | every one caught | 11 of 13 caught by the bench and 1 by the X check (`tests/cases/fix_mutants.sh`); `range_ignored` survives as listed, equivalent by reasoning; a mutant that changes nothing makes the check fail | [fix21](runs/fix21.rst) | 43cec8f |
 | Modules that the patch leaves alone | equal to the freeze | 12 of 15 byte for byte equal (`make freeze-equiv-fix`); every scheduler register proven unchanged by equivalence induction | [fix21](runs/fix21.rst) | bc0b9de |
-| Sign-off of the ECO database on the updated kit | SIGNOFF PASS tpe_fix | not run yet: the ECO has not been routed to the end | [fix21](runs/fix21.rst) | |
+| Frozen check of tpe_fix: ports, pins, pin order, outline, clock tree, placement, V7 to M9 | unchanged but for the new flops and removed cells, each listed | 11 of 11 items pass on the ECO's global-route database, with the 140 new flops and 332 removed cells that eco/fix_except.tcl lists (`make check-fix-except`) | [fix22](runs/fix22.rst) | 790634e |
+| Sign-off of the ECO database on the updated kit | SIGNOFF PASS tpe_fix | not run: the detailed route of the changed nets has not finished. Two attempts stopped in the router's third pass with DRT-1231 on pins of nets that the ECO did not change, after passes of 49,976 and 11,593 violations | [fix22](runs/fix22.rst) | 790634e |
 
 ## What is closed and what is open
 
 Closed: release 1.0, whose release run from a clean checkout signed off both levels and passed the release bars on both (runs clean18 to clean20); the frozen RTL at INFLIGHT_ENTRIES 16 and its one proven change, the reference model and the bench (every run passes on the RTL and on the synthesized and final netlists, with coverage and mutants above their bars and the ERR_BEAT bound after a ring's disable checked, review row R18), equivalence of the final netlist, constraints for modes func and shift, and the whole frozen level to GDS with SIGNOFF PASS (run close17, and the release run). The hand-off views are built on the release build's final database (`make handoff`, all 18 of its checks pass). The project's own checks pass on that database: the four-state reset run (`make xcheck`), the freeze proof (`make freeze-equiv`), the floorplan and scan targets with the reserved M7 tracks (`make check-floorplan`), the instance count against the planned size and the SLVT share (`make check-cells`), the scan shift through every chain (`make scan-shift`) and the IR sources (`make check-power-sources`). The kit update ECO gives SIGNOFF PASS on the updated kit (run kit19, and the release run), with its own checks (`make check-eco` and the floorplan, cell, scan shift and IR source checks) passing on its database and its hand-off views built and checked (`make handoff-eco`). Each own check is seen to fail on a bad input by its `-rejects` target.
 
 Open:
-- Release 1.1 is not signed off. Its specification, review, RTL patch, bench and ECO stage are written and its function checks pass, but the ECO database has not been routed to the end, so tpe_fix's sign-off, `make check-fix`, the hand-off set (`make handoff-fix`) and the release run of 1.1 are still to come ([fix21](runs/fix21.rst)). One mutant of the new logic is equivalent by reasoning, because the in-ring term of the whole-index match is redundant logic.
+- Release 1.1 is not signed off. Its specification, review, RTL patch, bench and ECO stage are written and its function checks pass, but the ECO database has not been routed to the end, so tpe_fix's sign-off, `make check-fix` on the routed database, the hand-off set (`make handoff-fix`) and the release run of 1.1 are still to come ([fix21](runs/fix21.rst), [fix22](runs/fix22.rst)). The incremental detailed route keeps every unchanged net's wires; in two attempts of about two hours each the router stopped in its third pass with DRT-1231 (a pin without an access point) on pins of SDFH flops whose nets the ECO did not change, two pins an attempt, and such a stop loses every pass of the attempt. The nets of the pins seen so far are opened before the route (eco/fix/route_pins.txt), which moved the stop to other pins. One mutant of the new logic is equivalent by reasoning, because the in-ring term of the whole-index match is redundant logic.
+- The release run of 1.1 has not been made. Its one `make signoff` from an empty build folder would take about 11½ to 12½ hours on this machine at the speeds of its records, before the three `signoff run --release`, which is more than a working session; the same frozen half took 1 h 51 min in a new user's run alone on a machine of this kind, and this machine's routes use 2.6 times the CPU time for the same passes, for a reason that the logs do not show ([fix22](runs/fix22.rst)).
+- The plan's eight top-level tie cells that drive nothing are gap16's; the release build's scan stitching already removes them, so release 1.1's ECO removes none (doc/plan.rst, section Planned size).
 - Setup at SS is 24.2 ps at sign-off, 0.8 ps under the 25 ps that the plan keeps for the kit update. On close17 the updated capacitance alone took setup from +25.3 to +4.9 ps on the flow's extraction.
 - Hold at FF is 5.8 ps, under the flow's 10 ps margin, on a scan input inside the ring scheduler. The flow met the margin on the global routes' estimates only. On the ECO database hold at FF is 8.9 ps, also under 10 ps, and setup at SS is 10.2 ps against the 10 ps that the ECO's setup repair keeps.
 - `make signoff` has not run as one uninterrupted command. The release run was made in three parts over three working sessions in one clean checkout and build folder ([clean18](runs/clean18.rst), [clean19](runs/clean19.rst), [clean20](runs/clean20.rst)), which took 8 h 2 min together, each beside other runs of the project. Its two detailed routes took 4 h 19 min of that, with 23 h 23 min and 22 h 35 min of CPU time, and the runs beside them added only minutes ([clean20](runs/clean20.rst)). The release run of 1.1 is to be made alone as one command and recorded. The parts were `make global-route` (clean18), `make signoff` (clean19, which finished the frozen half and stopped in the ECO's route) and `make eco-route` followed by `make signoff-eco` (clean20). Each part found the stages before it up to date by content, and every database equals those of close17 and kit19 byte for byte.
@@ -82,7 +85,7 @@ It runs these parts side by side, each with its own log in build/ci: `signoff ru
 
 `make signoff-frozen` builds the level to GDS and runs `signoff run --record` and the project's own checks on the final database. `make signoff` does that and then `make signoff-eco`, which builds the kit update ECO on the final database (`make eco`), runs `signoff run signoff/tpe_eco.toml --record` on it and then the own checks on the ECO database (`make check-eco` and the floorplan, cell, scan shift and IR source checks). `make eco` is redone only when the content of its inputs changes (the frozen database, the derived kit, the ECO scripts, the flow's settings and constraints, and the margins). `make eco-route` restarts the ECO from its written global route and `make eco-timing` from its routed database, for a run that was stopped there. `make handoff` writes the views of the final database for the top level, and `make handoff-eco` those of the ECO database, extracted with the updated kit's rules. Flow stages are targets of their own (`make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make timing-eco`, `make final`), each redone only when the content of its inputs changes, and `FLOW_WORK` names the build folder. Make runs each flow stage on the thread count of the release run, 8 threads up to global routing and 14 from detailed routing on, with every session of the kit update ECO on 14, whatever NUM_CORES says, because the router's result can change with its thread count. `FLOW_THREADS=N` runs every stage on N threads instead, for a run that need not repeat the recorded databases, and a stage built that way is not built again when the count changes back. NUM_CORES sets the threads of the hand-off views only. Earlier runs used other counts: gap16 and close16 routed on 10 threads, kit17's ECO ran on 8 and kit18's setup repair on 4. `make signoff-frozen` and `make signoff-eco` run sign-off on 8 jobs unless SIGNOFF_JOBS is set. Pass SIGNOFF_JOBS in the environment, not on make's command line, where it would count as a flow setting. Other targets: `make lint`, `make check-cells`, `make scan-shift`, `make update-power-sources` (writes the IR sources for a new floorplan into the sign-off configuration), and `make help`.
 
-Release 1.1 has targets of its own. `make fix-src` applies the patches in eco/fix/ to a copy of the frozen sources in build/fix/src, which level tpe_fix reads (eco/fix/design.json). `make fix-eco` synthesizes that copy with the frozen settings and patches the changed cones into the kit update's database, redone only when the content of its inputs changes, and `make fix-route` restarts it from its global route. `make signoff-fix` runs `signoff run signoff/tpe_fix.toml --record` on the result with the own checks (`make check-fix`, the X check and freeze proof of the patched RTL, and the floorplan, cell, scan shift and IR source checks), and `make handoff-fix` writes its views in release 1.1's form. `make test-fix`, `make fix-mutants` and their `-rejects` targets test the patched RTL and bench.
+Release 1.1 has targets of its own. `make fix-src` applies the patches in eco/fix/ to a copy of the frozen sources in build/fix/src, which level tpe_fix reads (eco/fix/design.json). `make fix-eco` synthesizes that copy with the frozen settings and patches the changed cones into the kit update's database, redone only when the content of its inputs changes, and `make fix-route` restarts it from its global route, with the nets of the pins in eco/fix/route_pins.txt opened first. `make update-fix-except` writes the new flops and removed cells into signoff/tpe_fix.except.toml, which the configuration includes as its [frozen] exceptions. `make signoff-fix` runs `signoff run signoff/tpe_fix.toml --record` on the result with the own checks (`make check-fix`, `make check-fix-except`, the X check and freeze proof of the patched RTL, and the floorplan, cell, scan shift and IR source checks), and `make handoff-fix` writes its views in release 1.1's form. `make test-fix`, `make fix-mutants` and their `-rejects` targets test the patched RTL and bench.
 
 | Folder | Contents |
 | --- | --- |
