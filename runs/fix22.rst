@@ -102,8 +102,11 @@ attempt, about two hours.
 
 A third session routed passes 0 and 1 again and ends there
 (DETAILED_ROUTE_END_ITERATION=1), so that the next run can start from a
-database with every net routed. It was still running when this record was
-written; its result is in the next commit of this record.
+database with every net routed. It repeated both passes' counts exactly
+(50,006 and 11,593 violations, 39 min 35 s and 39 min 10 s, 17 h 16 min of
+CPU time, peak 32.0 GB), placed 94,289 fill cells and wrote
+6_fix_routed_p1.odb after 84 min in all. That database is a development
+step: its violations stand, and no timing or GDS was made from it.
 
 Release run length
 ==================
