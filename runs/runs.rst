@@ -233,7 +233,7 @@ decap. Area is standard cells plus the six macros.
      - as kit19
      - as kit19
    * - `fix22 <fix22.rst>`_
-     - fix21's database; ECO scripts of 790634e
+     - fix21's database; ECO scripts of 6ea17ce
      - release 1.1's detailed route of the changed nets: two attempts stopped in the third pass (DRT-1231 on unchanged nets), passes 0 and 1 routed again and saved; tpe_fix's frozen check on the global route
      - not measured
      - not measured

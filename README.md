@@ -57,8 +57,8 @@ Release 1.1, functional ECO on the kit update's database (runs [fix21](runs/fix2
 | Sign-off's lock, design, bench, coverage and mutants on level tpe_fix | pass | pass; the one survivor is release 1.0's `u_cdc.release_wait` | [fix21](runs/fix21.rst) | bc0b9de |
 | Mutants of the new logic | every one caught | 11 of 13 caught by the bench and 1 by the X check (`tests/cases/fix_mutants.sh`); `range_ignored` survives as listed, equivalent by reasoning; a mutant that changes nothing makes the check fail | [fix21](runs/fix21.rst) | 43cec8f |
 | Modules that the patch leaves alone | equal to the freeze | 12 of 15 byte for byte equal (`make freeze-equiv-fix`); every scheduler register proven unchanged by equivalence induction | [fix21](runs/fix21.rst) | bc0b9de |
-| Frozen check of tpe_fix: ports, pins, pin order, outline, clock tree, placement, V7 to M9 | unchanged but for the new flops and removed cells, each listed | 11 of 11 items pass on the ECO's global-route database, with the 140 new flops and 332 removed cells that eco/fix_except.tcl lists (`make check-fix-except`) | [fix22](runs/fix22.rst) | 790634e |
-| Sign-off of the ECO database on the updated kit | SIGNOFF PASS tpe_fix | not run: the detailed route of the changed nets has not finished. Two attempts stopped in the router's third pass with DRT-1231 on pins of nets that the ECO did not change, after passes of 49,976 and 11,593 violations | [fix22](runs/fix22.rst) | 790634e |
+| Frozen check of tpe_fix: ports, pins, pin order, outline, clock tree, placement, V7 to M9 | unchanged but for the new flops and removed cells, each listed | 11 of 11 items pass on the ECO's global-route database, with the 140 new flops and 332 removed cells that eco/fix_except.tcl lists (`make check-fix-except`) | [fix22](runs/fix22.rst) | 6ea17ce |
+| Sign-off of the ECO database on the updated kit | SIGNOFF PASS tpe_fix | not run: the detailed route of the changed nets has not finished. Two attempts stopped in the router's third pass with DRT-1231 on pins of nets that the ECO did not change, after passes of 49,976 and 11,593 violations | [fix22](runs/fix22.rst) | 6ea17ce |
 
 ## What is closed and what is open
 
