@@ -158,7 +158,7 @@ Each row gives a failing case that was found, its severity, the fix that the spe
      - test=enable (beats at every offset from five edges before the
        disable to the disable), and ``make err-beat-rejects``
    * - R19
-     - Release 1.1, first form. A pair that one fetch asks for whole,
+     - Beat check at dfa5a51, first form. A pair that one fetch asks for whole,
        returned as two half beats, counts the ring's outstanding beats down
        twice. A later beat that passes then meets a count of 0 and is not
        written, while its window bits are set, so stale rows are parsed.
@@ -167,71 +167,75 @@ Each row gives a failing case that was found, its severity, the fix that the spe
        window takes only stored beats. The count stays in beats, and the
        specification states that such a split can let a later enable take
        effect early.
-     - test=errors (pairs returned in two beats, then the next pair)
+     - with the beat check's patches: test=errors (pairs returned in two beats,
+       then the next pair)
    * - R20
-     - Release 1.1, first form. A beat with dsc_keep = 2'b00 passes the
-       check, because every marked half is outstanding, so it is neither
+     - Beat check at dfa5a51, first form. A beat with dsc_keep = 2'b00 passes
+       the check, because every marked half is outstanding, so it is neither
        counted in ERR_BEAT nor kept from counting the ring down.
      - high
      - A beat passes only when dsc_keep marks at least one half.
-     - test=errors (dsc_keep = 2'b00 before and after the real beat)
+     - with the beat check's patches: test=errors (dsc_keep = 2'b00 before and
+       after the real beat)
    * - R21
-     - Release 1.1. One beat with both halves of a pair that two fetches
-       share passes and counts down one beat of the two, so the ring's
+     - Beat check at dfa5a51. One beat with both halves of a pair that two
+       fetches share passes and counts down one beat of the two, so the ring's
        enable after a later disable stays pending until a core reset.
      - medium
      - None in the RTL: counting descriptors would change every ring's
        count logic, which the ECO would copy for all 64 rings. The engine
        must not merge such beats, and the specification states the effect.
-     - not tested, listed as open
+     - with the beat check's patches: not tested, listed as open
    * - R22
-     - Release 1.1, first form. The check cycle ran from the beat's ring
-       through the 64-way select of 38 bits and a 12-bit sum to the queue
-       entries. A trial synthesis and placement put it as deep as the
-       landing window path, which binds the frozen design at +10.2 ps.
+     - Beat check at dfa5a51, first form. The check cycle ran from the beat's
+       ring through the 64-way select of 38 bits and a 12-bit sum to the queue
+       entries. A trial synthesis and placement put it as deep as the landing
+       window path, which binds the frozen design at +10.2 ps.
      - high
      - The check cycle decides only the slot's place in the window. The
        queue entry saves parse[11:4], the size and a carry for each half,
        and the whole index is compared when the beat reaches the head.
-     - the ECO's timing at SS in its run record
+     - with the beat check's patches: the ECO's timing at SS in its run record
    * - R23
-     - Release 1.1, first form. A beat for a ring that was never enabled
-       reads that ring's unreset window and count ahead, and in a four-state
-       simulation the ring's count of outstanding beats turns unknown.
+     - Beat check at dfa5a51, first form. A beat for a ring that was never
+       enabled reads that ring's unreset window and count ahead, and in a four-
+       state simulation the ring's count of outstanding beats turns unknown.
      - low
      - A beat for a disabled ring returns a beat only when the ring's count
        is above 0, which the reset sets.
-     - ``make xcheck-fix`` (a beat for a ring that was never enabled, in the first
-       cycles after reset)
+     - with the beat check's patches: ``make xcheck-fix`` (a beat for a ring
+       that was never enabled, in the first cycles after reset)
    * - R24
-     - Release 1.1. The size of the change and whether a bound applies were
-       not stated.
+     - Beat check at dfa5a51. The size of the change and whether a bound
+       applies were not stated.
      - low
      - The run record of the ECO gives the cells added, removed and
        resized. No bound applies to a functional ECO.
-     - check-fix in the ECO's run record
+     - with the beat check's patches: check-fix in the ECO's run record
    * - R25
-     - Release 1.1. The kit update's sign-off configuration compares with the
-       frozen synthesis and lists dsc_tag[10:3] as unread, which is wrong
-       for the new function.
+     - Beat check at dfa5a51. The kit update's sign-off configuration compares
+       with the frozen synthesis and lists dsc_tag[10:3] as unread, which is
+       wrong for the new function.
      - low
-     - Release 1.1 has its own configuration, whose reference netlist is the
-       patched RTL's synthesis and which lists no unread input.
-     - sign-off of release 1.1
+     - The beat check's configuration took the patched RTL's synthesis as
+       its reference and listed no unread input. Release 1.1, which leaves
+       the beat check out, lists dsc_tag[10:3] as release 1.0 does.
+     - with the beat check's patches: sign-off of release 1.1
    * - R26
-     - Release 1.1. The specification left open from which edge a fetch's
-       descriptors are outstanding, whether half beats of a whole pair and
-       merged beats are legal and how they count, whether the enable waits
-       for beats or descriptors, the second-copy row's exception after a
-       ring wraps, the outcome of a wrong p[10:3] for a disabled ring, and
-       the waits in the queue.
+     - Beat check at dfa5a51. The specification left open from which edge a
+       fetch's descriptors are outstanding, whether half beats of a whole pair
+       and merged beats are legal and how they count, whether the enable waits
+       for beats or descriptors, the second-copy row's exception after a ring
+       wraps, the outcome of a wrong p[10:3] for a disabled ring, and the waits
+       in the queue.
      - low
      - The specification gives the first edge at which dfq_valid is 1 with
        the request, counts beats, states the effect of split and merged
        beats, names the exception, leaves the disabled ring's outcome free,
        and lists every wait.
-     - test=errors (beats ahead of their fetch, split pairs, copies at the
-       next edge and later), test=enable (beats while disabled and pending)
+     - with the beat check's patches: test=errors (beats ahead of their fetch,
+       split pairs, copies at the next edge and later), test=enable (beats
+       while disabled and pending)
    * - R27
      - Release 1.1, first form, and release 1.0. All 64 rings are enabled
        while CTRL.ENABLE is 0, CTRL.ENABLE is set, and ring 5 is rung with
@@ -252,3 +256,19 @@ Each row gives a failing case that was found, its severity, the fix that the spe
      - medium
      - As R27.
      - test=enable (the round-robin order after the first two fetches)
+   * - R29
+     - Release 1.1 with the beat check. The ECO's new cells stand in the
+       free space between the held start cells. The global route removed
+       its overflow in the west column by detours of four to six times the
+       nets' length, each net with a pin on a new cell, and setup missed by
+       950.9 ps estimated from the global route after repair (trial fixt4)
+       and by 1,625.6 ps routed (run fix28). Reasoned from those nets, not
+       measured per track: the beat check's selection of 37 bits of each of
+       the 64 rings' state gathers wires from the rings' registers there.
+     - high
+     - Release 1.1 carries the enable mend alone, which the defect of R27
+       and R28 needs. The beat check is not in any release; its patches
+       stay in eco/beat and run at dfa5a51. Rows R19 to R26 belong to it.
+     - the release 1.1 ECO's run record (timing at global route and after
+       the detailed route)
+

@@ -154,13 +154,14 @@ The DMA read engine (dfq and dsc) must:
 * return every beat of every fetch that it has accepted, once, with dsc_keep
   marking the halves that the fetch asked for. Beats may return in any order,
   and beats of different fetches may interleave.
-* not return a pair before dfq has offered the fetch that asks for it.
-  From release 1.1 the block checks every beat against its ring's fetches by
-  the whole pair index and dsc_keep, and drops and counts in ERR_BEAT a beat
-  that no fetch asked for, a second copy and a half that no fetch asked for.
-  Such a beat no longer changes the ring's descriptors. Release 1.0 read only
-  dsc_tag[2:0] of the pair index, and there a beat that no fetch asked for
-  could take the place of a requested one.
+* return only the pairs that a fetch asked for. The block places a beat by
+  its ring (dsc_tag[16:11]) and by the pair's place in the ring's shadow
+  (dsc_tag[2:0]), and does not check dsc_tag[10:3]. A beat that no fetch
+  asked for, for a ring with beats outstanding, takes the place of a
+  requested one, and that ring's descriptors are undefined until it is
+  disabled and enabled again. The sign-off configurations list
+  dsc_tag[10:3] as unread inputs for this reason. This holds in releases 1.0
+  and 1.1 alike.
 * be reset by the same core_rst_n as the block, so that no beat of a fetch
   from before a core reset arrives after it.
 
@@ -564,25 +565,22 @@ differs from the frozen one only inside the block.
 Release 1.1 database
 --------------------
 
-Release 1.1 adds the check of every returned beat by its whole pair index
-(interface specification, section Checking returned beats). ``make fix-eco``
-applies it as a functional ECO to the kit update's database and writes
-``results/asap7/tpe/fix/6_final.odb`` and its GDS, and ``make handoff-fix``
-writes its views in release 1.1's form into ``$(FLOW_WORK)/fix/handoff``,
-extracted with the updated kit's rules. The ports, their names, widths,
-pins, order and budgets are those of release 1.0, and the sign-off
-configuration keeps them, the outline, the clock tree and every unchanged
-cell's place. What changes at the ports is behaviour: dsc_tag[10:3] are now
-read, a beat that no fetch asked for is dropped and counted in ERR_BEAT
-instead of taking a requested one's place, the DMA read engine's duties
-narrow to those in `What the block needs from its partners`_, and a newly
-enabled ring is fetched within the scan and the fetch pipeline, also when it
-was enabled while CTRL.ENABLE was 0.
+Release 1.1 changes how a ring's enable reaches the fetch unit, so that an
+enable costs no ring a round-robin turn and a newly enabled ring is fetched
+within the scan and the fetch pipeline, also when it was enabled while
+CTRL.ENABLE was 0 (interface specification, section Descriptor fetches).
+``make fix-eco`` applies it as a functional ECO to the kit update's database
+and writes ``results/asap7/tpe/fix/6_final.odb`` and its GDS, and
+``make handoff-fix`` writes its views in release 1.1's form into
+``$(FLOW_WORK)/fix/handoff``, extracted with the updated kit's rules. The
+ports, their names, widths, pins, order and budgets are those of release
+1.0, and the sign-off configuration keeps them, the outline, the clock tree
+and every unchanged cell's place. What changes at the ports is only the time
+and order of fetches after an enable. Returned beats are placed and checked
+as in release 1.0.
 
-The release 1.1 database is not yet signed off. The ECO of the current patch
-is placed and routed globally, but its global route ended with overflow, and
-its detailed route did not converge on that placement (run fix27). Its
-sign-off and views are still to come.
+The release 1.1 database is not yet signed off, and its views are still to
+come.
 
 Release 1.1 set
 ---------------

@@ -377,7 +377,8 @@ have dsc_keep = 2'b10 and only the last can have 2'b01.
      - Ring number
    * - dsc_tag[10:0]
      - pair index
-     - p, which is descriptor index [11:1]
+     - p, which is descriptor index [11:1]. The block uses p[2:0], the
+       pair's place in the 16-descriptor shadow, and does not check p[10:3]
    * - dsc_keep[0]
      - low valid
      - 1 if the fetch asked for descriptor 2p
@@ -395,115 +396,18 @@ a fetch from before a core reset arrives after it.
 Checking returned beats
 -----------------------
 
-Each ring counts the beats that its fetches ask for and that have not
-returned. A descriptor of a ring is outstanding from the time a fetch asks
-for it until a beat returns it. A beat that dsc accepts at or after the first
-rising edge at which dfq_valid is 1 with a fetch's request sees that fetch's
-descriptors outstanding.
-
-The block checks each beat in the cycle in which the beat enters its write
-queue. That is the cycle after dsc accepts it, later by any cycles that the
-beat waits in the input register while its queue is full. The check sees the
-ring state of that cycle and every beat that dsc accepted before this one.
-
-For a ring that is enabled at the check, a beat passes when dsc_keep marks at
-least one half and every half that it marks is an outstanding descriptor of
-the beat's ring, with the whole index 2p or 2p + 1. A beat that passes is
-stored in the ring's shadow and returns one beat of the ring's count. Every
-other beat is dropped, returns nothing and is counted in ERR_BEAT. A pair
-that two fetches share returns in two beats, one for each fetch, and each
-passes.
-
-A beat for a ring that is disabled at the check, or whose enable is pending,
-is always dropped and counted in ERR_BEAT. It returns one beat of the ring's
-count if the count is above 0, it marks at least one half, and each half that
-it marks is outstanding in its place in the ring's shadow, which is set by p[2:0] and the half. p[10:3]
-are not compared for such a ring, because the ring's size can be written
-while it is disabled. The enable then takes effect once the count is 0
-(`Ring enable and disable`_).
-
-The block decides whether to store a beat that passed in the cycle before it
-writes the beat's memory bank. A beat waits in its queue while the beat ahead
-of it waits and while descriptors are read from its memory bank pair,
+The block stores each beat in the ring's shadow after a short queue. It
+decides whether to store a beat in the cycle after dsc accepts it. A beat
+waits in the queue only while descriptors are read from its memory bank pair,
 because the read goes first, and the decision for a beat that waits comes
-later by the cycles that it waits. A beat that passed is still dropped and
-counted if its ring is not enabled in the cycle of the decision, and it still
-returns its beat.
-
-ERR_BEAT includes a dropped beat from the third core_clk edge after the
-beat's transfer, later by the cycles that it waits in the input register and
-in the queue. Two beats dropped in one cycle add 2.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Beat
-     - Outcome
-     - ERR_BEAT
-   * - Every marked half outstanding, for an enabled ring
-     - Stored
-     - Unchanged
-   * - Ring disabled, or its enable pending
-     - Dropped
-     - +1
-   * - Ring enabled, no descriptor outstanding
-     - Dropped
-     - +1
-   * - Ring enabled, descriptors outstanding but not this pair
-     - Dropped
-     - +1
-   * - p[2:0] names an outstanding pair, p[10:3] do not
-     - Dropped
-     - +1
-   * - Second copy of a pair that has already returned, for an enabled
-       ring, unless the ring has fetched the pair again since
-     - Dropped
-     - +1
-   * - A marked half that no fetch asked for, beside one that a fetch did
-     - Dropped, and the asked half stays outstanding
-     - +1
-   * - dsc_keep = 2'b00
-     - Dropped
-     - +1
-   * - Accepted in the first cycle after core_rst_n's release
-     - Dropped, since every ring is disabled
-     - 1 (the count was cleared)
-   * - Accepted in the first cycle after ring_rst_n's release, or during
-       ring_rst_n alone
-     - Checked as in any other cycle
-     - As in any other cycle
-
-Two beats of one pair always go to the same memory bank pair, so they never
-land in one cycle, and the later one sees the earlier one even when dsc
-accepts them at consecutive edges. Two beats that land in one cycle (one on
-each bank pair, of one ring or of two) are checked and decided each on its
-own. A good beat next to a bad one, in the cycle before or after it or
-landing beside it, is stored as if the bad one had not arrived.
-
-The check cannot tell two copies of one pair apart when the second arrives
-after the ring has wrapped round and fetched that index again. It then
-passes, as the beat of the new fetch.
-
-While a ring is disabled, the block records no return beyond the beats that
-are still on their way to the shadow. A second copy of a pair that dsc accepts
-at the fourth edge after the first, or later, therefore returns a beat again,
-and so can a beat with a wrong p[10:3]. The enable can then take effect while
-a real beat of an earlier fetch is still on its way. That beat is checked
-against the new ring's fetches, so whether it is stored depends on the edge
-of the enable, and the outcome at the ports is free.
-
-The count is kept in beats. Two kinds of beat that the DMA read engine must
-not send change it, although each is checked and stored as above. A pair that
-one fetch asks for whole, returned as two beats of one half each, returns two
-beats of the count for one, so an enable after a later disable can take
-effect while a beat is still on its way. One beat that carries both halves of
-a pair that two fetches share returns one beat for two, so the count stays
-above 0 and an enable after a later disable stays pending until a core reset.
-
-Release 1.0 did not read p[10:3] and checked only that the ring was enabled
-and had beats outstanding, so a beat that no fetch asked for could take the
-place of a requested one.
+later by the cycles that it waits. A beat whose ring is not enabled in the
+cycle of the decision is dropped and counted in ERR_BEAT. A beat that no fetch
+asked for is dropped and counted in the same way if its ring has no beats
+outstanding in that cycle. If the ring does have beats outstanding, such a
+beat takes the place of a requested one, and the ring's descriptors are
+undefined until it is disabled and enabled again. ERR_BEAT includes a dropped
+beat from the third core_clk edge after the beat's transfer, later by the
+cycles that it waits.
 
 
 Descriptors
@@ -1075,13 +979,7 @@ order is free, a testbench must accept every outcome listed.
        fetch after the enable starts at the start index.
    * - Enable and outstanding beats
      - The enable waits until every beat of the ring's earlier fetches has
-       returned (`Checking returned beats`_). Those beats are dropped.
-   * - Beat and the fetch that asks for it
-     - A beat checked before its fetch's descriptors are outstanding is
-       dropped and counted, and the fetch's descriptors stay outstanding.
-   * - Two copies of one pair
-     - The first that passes the check is stored. Every later copy is
-       dropped and counted, even one accepted at the next edge.
+       returned and been dropped.
    * - Beat landing and a disable
      - A beat is dropped if its ring is disabled or pending in the cycle in
        which the block decides whether to store it, even if it was accepted

@@ -827,74 +827,6 @@ at SS from −11.0 to +10.2 ps, and the ECO database gave SIGNOFF PASS on the
 updated kit.
 
 
-Beat check (release 1.1)
-========================
-
-Release 1.1 checks every returned beat against its ring's fetches by the
-whole pair index, as the interface specification's section on checking
-returned beats states. The change is an ECO on the kit update's database, and
-the beat check patches three modules: the shadow, the ring scheduler and
-the top level. The enable of section Ring enable (release 1.1) patches the
-scheduler and the fetch unit too. Every other module stays as frozen, and
-apart from that enable the scheduler's registers keep their functions.
-
-The shadow checks the beat in its input register, in the cycle in which the
-beat enters its queue. The scheduler selects the beat's ring's parse index,
-count of descriptors ahead, slot window (the landed slots, from the parse
-index on) and size, and the shadow selects the ring's enable and whether its
-count of outstanding beats is 0. For each half h that dsc_keep marks, with
-d = {p, h}, k = (d[3:0] − parse[3:0]) mod 16 is the descriptor's place in the
-window. The slot is outstanding when k is below the count ahead, window bit k
-is 0, and no earlier beat that is still on its way to the window returns it.
-The earlier beats on their way are the queue's head and second entries, the
-landing report register and a second landing register in the shadow that
-stands for the scheduler's capture. The window holds a stored landing from
-the third edge after the bank write. Two copies of one pair take the same
-queue, so the other queue is compared only for simplicity.
-
-The whole index is not compared in the check cycle. The entry saves the
-ring's enable, whether its count was 0, whether each half's slot was
-outstanding, parse[11:4], the size and, for each half, whether d[3:0] lies
-below parse[3:0]. When the beat reaches the head of its queue, d[11:4] is
-compared with parse[11:4], or with parse[11:4] + 1 modulo the size for a
-half below parse[3:0]. This keeps the 8-bit increment and the compares off
-the path through the 64-way select, which in a trial synthesis of the first
-form, with the 12-bit sum in the check cycle, was as deep as the landing
-window path that binds the frozen design.
-
-A beat of an enabled ring passes when every marked slot is outstanding and
-its whole index matches. It counts as returned when it passes, and for a ring
-that is not enabled when every marked slot is outstanding and the ring's
-count is above 0. The count term keeps a beat for a ring that was never
-enabled from reading the unreset window. At the landing the bank is written
-when the beat passed and the ring is enabled in the cycle before. Release
-1.0 also required beats outstanding there, which the check now covers, and
-dropping that term keeps a stored beat independent of the count.
-
-The landing report to the scheduler carries only the beats that count as
-returned, and its drop flag marks a beat that was not stored. The
-scheduler's own logic is unchanged: it counts down its outstanding beats on
-every reported landing, saturating at 0, and sets window bits for a stored
-landing of an enabled ring, so in release 1.1 it sees exactly the returned
-beats. The drop flag also feeds ERR_BEAT, as before. The scheduler gains only
-the selects of the checked ring's state, and its registers keep their
-functions.
-
-A disabled ring's window therefore records no return, and only the beats on
-their way cover a second copy. The count stays in beats, so a pair returned
-as two half beats, or two fetches' halves merged into one beat, leave it off
-by one. Counting descriptors, or recording returns while disabled, would
-change every ring's window and count logic, which the ECO would have to copy
-for all 64 rings. The interface specification states each effect.
-
-The new netlist has 140 registers that the database lacks: 17 bits of saved
-state in each of the four queue entries, and 72 pair index bits, p[10:3] of
-the input register, the four queue entries, the landing report and the
-second landing register, which release 1.0's synthesis removed because
-nothing read them. Synthesis merged the rest of the second landing register
-with the scheduler's equal capture register.
-
-
 Ring enable (release 1.1)
 =========================
 
@@ -925,18 +857,20 @@ Functional ECO (release 1.1)
 ============================
 
 Release 1.1 is an ECO on the kit update's final database, run by
-``make fix-eco``. The RTL patch in eco/fix is applied to a copy of the
-frozen sources, and the copy is synthesized with the frozen flow's settings.
-The ECO then works out what the patch changed, copies it into the database,
-places and repairs the new cells and routes the design again.
+``make fix-eco``. The RTL patch in eco/fix, which is the enable of section
+Ring enable (release 1.1) alone, patches the ring scheduler, the fetch unit
+and the top level's wiring between them, and is applied to a copy of the
+frozen sources, which is synthesized with the frozen flow's settings. The
+ECO then works out what the patch changed, copies it into the database,
+places and repairs the new cells and routes the design again. The beat check
+that eco/beat holds, which the same ECO could not lay out to timing (design
+review row R29), is not in release 1.1.
 
 * The patched modules are compared with their frozen versions by Yosys's
   equivalence induction. The unproven signals are the registers whose logic
-  the patch rewrote (the two queues' landing report and drop decision
-  registers in the shadow, each ring's busy flag in the scheduler, and the
-  base write request in the fetch unit), the bank write enables, the ring
-  memory's write pins and the fetch unit's lookahead, address and pick enable
-  logic. Each unproven signal that logic drives, module ports included, is
+  the patch rewrote (each ring's busy flag in the scheduler and the base
+  write request in the fetch unit), the ring memory's write pins and the
+  fetch unit's lookahead, address and pick enable logic. Each unproven signal that logic drives, module ports included, is
   then followed through the flattened patched design to the registers, clock
   gates and memories that it feeds, in any module, because their input cones
   change with it. Those are rewritten too, and a listed clock gate or memory
@@ -1044,15 +978,11 @@ The core side's branch for a request that falls before the core has answered
 by any run. Coverage stays above its bar without it.
 
 Release 1.1's bench is release 1.0's with the patch in eco/fix, and it keeps
-the twelve runs. The errors, enable, reset_core and reset_ring runs gained a
-case for every outcome of the beat check, among them second copies at every
-spacing from 1 to 8 edges and while the first copy's descriptors are held in
-the shadow. tests/cases/fix_mutants.txt lists 13 mutants of the new logic,
-and ``make fix-mutants`` requires the bench or the X check to catch each.
-One is listed as surviving: the in-ring term of the whole-index compare is
-redundant, because an enabled ring's parse index lies within its size, so an
-index that matches it or its successor is always in the ring. This rests on
-reasoning, not on a proof.
+the twelve runs. The latency run gained the enable of all 64 rings while
+CTRL.ENABLE is 0, and the enable run the round-robin order of a ring enabled
+while four others wait for dfq_ready (design review rows R27 and R28).
+tests/cases/fix_mutants.txt lists 5 mutants of the new logic, and
+``make fix-mutants`` requires the bench to catch each.
 
 Two of the project's own checks run in CI besides sign-off. ``make xcheck``
 runs the RTL in Icarus from an unknown state and requires that no control

@@ -8,11 +8,11 @@ FIX_START     = $(or $(FIX_START_RESULTS),$(ECO_RESULTS))
 FIX_KIT       = $(or $(FIX_KIT_DIR),$(ECO_KIT))
 FIX_WORK     ?= $(FLOW_WORK)/fix
 FIX_RESULTS   = $(FLOW_WORK)/results/asap7/tpe/fix
-FIX_PATCHES  := eco/fix/rtl.patch eco/fix/bench.patch eco/fix/xcheck.patch
+FIX_PATCHES  := eco/fix/rtl.patch eco/fix/bench.patch
 
 # The patched modules whose registers the ECO compares with their frozen versions, with their
-# instances. The top level only wires the new ports.
-FIX_PATCHED_INSTANCES := tpe_shadow:u_shadow tpe_ring_sched:u_ring_sched tpe_fetch:u_fetch
+# instances. The top level only drops a port that the patch removes.
+FIX_PATCHED_INSTANCES := tpe_ring_sched:u_ring_sched tpe_fetch:u_fetch
 
 .PHONY: fix-help
 fix-help:
@@ -21,8 +21,8 @@ fix-help:
 	@echo "make fix-eco       the functional ECO on the kit update's database, to GDS (FIX_START_RESULTS)"
 	@echo "make fix-route     detailed routing of every signal net, swaps and GDS again from the ECO's global route"
 	@echo "make freeze-equiv-fix  every module that the patch leaves alone proven equal to its frozen version"
-	@echo "make xcheck-fix    the reset X check on the patched RTL, with a beat for a ring never enabled"
-	@echo "make xcheck-fix-rejects  the same check on a copy whose idle rings return beats, which must fail"
+	@echo "make xcheck-fix    the reset X check on the patched RTL"
+	@echo "make xcheck-fix-rejects  the same check on a copy of the patched RTL with one reset removed, which must fail"
 	@echo "make test-fix      sign-off's lock, design, bench, mutant and coverage checks of release 1.1"
 	@echo "make fix-mutants   the mutants of the new logic, each of which the bench or the X check must catch"
 	@echo "make fix-mutants-rejects  the same check on a mutant that changes nothing, which must fail"
@@ -68,7 +68,8 @@ fix-synth: fix-src
 	    echo "Fix: synthesizing the patched RTL"; \
 	    rm -f $(FLOW_STAMPS)/fix-synth.sha256 && \
 	    rm -rf $(FIX_RESULTS) && \
-	    $(fix_synth_make) do-yosys-canonicalize do-yosys && \
+	    $(fix_synth_make) do-yosys-canonicalize && \
+	    $(fix_synth_make) do-yosys && \
 	    mv $(FLOW_STAMPS)/fix-synth.next $(FLOW_STAMPS)/fix-synth.sha256; \
 	fi
 
@@ -137,7 +138,7 @@ fix-route:
 	$(fix_flow_make) do-6_report do-gds
 
 # Prove every module that the patch leaves alone equal to its frozen version
-FIX_PATCHED_MODULES := tpe tpe_ring_sched tpe_fetch tpe_shadow
+FIX_PATCHED_MODULES := tpe tpe_ring_sched tpe_fetch
 
 .PHONY: freeze-equiv-fix
 freeze-equiv-fix: fix-src
@@ -255,18 +256,19 @@ signoff-fix: fix-eco
 	$(MAKE) --no-print-directory check-power-sources POWER_DB=$(fix_db) POWER_CONFIG=signoff/tpe_fix.toml || status=1; \
 	exit $$status
 
-# Let a beat for a ring with no outstanding beats return one in a copy of the patched RTL, so that a
-# ring that was never enabled reads its unreset state, and require the X check to fail
+# Take the reset off the scheduler's busy flag in a copy of the patched RTL, so that no ring can be
+# picked for a fetch after the reset, and require the X check to fail
 .PHONY: xcheck-fix-rejects
 xcheck-fix-rejects: fix-src
 	rm -rf $(FIX_WORK)/xcheck-rejects
 	mkdir -p $(FIX_WORK)/xcheck-rejects
 	cp -r $(FIX_SRC)/rtl $(FIX_WORK)/xcheck-rejects/rtl
-	sed -i -E 's/ & ~head_check.none_outstanding\)/)/' $(FIX_WORK)/xcheck-rejects/rtl/tpe_shadow.sv
-	! cmp -s $(FIX_SRC)/rtl/tpe_shadow.sv $(FIX_WORK)/xcheck-rejects/rtl/tpe_shadow.sv
+	perl -0pi -e "s/(if \(!rst_n\) begin\n\s*)busy_q <= 1'b0;/\1busy_q <= busy_q;/" $(FIX_WORK)/xcheck-rejects/rtl/tpe_ring_sched.sv
+	! cmp -s $(FIX_SRC)/rtl/tpe_ring_sched.sv $(FIX_WORK)/xcheck-rejects/rtl/tpe_ring_sched.sv
 	{ $(call xcheck_run,$(FIX_WORK)/xcheck-rejects/rtl,$(FIX_WORK)/xcheck-rejects,$(FIX_SRC)/tests/xcheck); \
 	    echo "exit status $$?"; } 2>&1 | tee $(FIX_WORK)/xcheck-rejects/xcheck.log
-	grep -q 'XCHECK FAIL: 1 fetch requests' $(FIX_WORK)/xcheck-rejects/xcheck.log
+	grep -q 'XCHECK: dfq_valid is x' $(FIX_WORK)/xcheck-rejects/xcheck.log
+	grep -q 'XCHECK FAIL' $(FIX_WORK)/xcheck-rejects/xcheck.log
 	! grep -q '^exit status 0$$' $(FIX_WORK)/xcheck-rejects/xcheck.log
 
 # Hand-off views of release 1.1's database, in release 1.1's form: port budgets as numbers and
@@ -286,6 +288,7 @@ fix-mutants: fix-src
 # Run the same check on a mutant that changes nothing, which must survive and fail the check
 .PHONY: fix-mutants-rejects
 fix-mutants-rejects: fix-src
+	mkdir -p $(FIX_WORK)
 	{ FIX_MUTANT_LIST=tests/cases/fix_mutants_noop.txt FIX_MUTANT_WORK=$(FIX_WORK)/mutants-rejects \
 	    tests/cases/fix_mutants.sh; echo "exit status $$?"; } 2>&1 | tee $(FIX_WORK)/mutants-rejects.log
 	grep -q '^FAIL mutant operands_swapped: survived' $(FIX_WORK)/mutants-rejects.log

@@ -38,7 +38,7 @@ rcx = "$kit/rcx_patterns.rules"
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "the beat check is patched into the kit update's routed design with new cells in free space; everything that the top level sees stays as it was. Excepted: the new scan flops, which join the nearest leaf of the core clock tree, and the cells that drive nothing once the new cones replace the old drop and landing logic"
+reason = "the enable mend is patched into the kit update's routed design with new cells in free space; everything that the top level sees stays as it was. Excepted: the new scan flops, which join the nearest leaf of the core clock tree, and the cells that drive nothing once the new cones replace the old logic"
 
 # Changed cells and nets, recorded; the project's check-fix reports them
 [[goal]]
@@ -154,6 +154,12 @@ reason = "scan chains and their lockup latch are stitched by the flow after glob
 workload = "test=workload"
 sources.VDD = [["M9", 28.96, 19.00], ["M9", 28.96, 22.50], ["M9", 28.96, 26.00], ["M9", 28.96, 29.50], ["M9", 28.96, 33.00], ["M9", 28.96, 70.70], ["M9", 28.96, 74.20], ["M9", 28.96, 77.70], ["M9", 28.96, 81.20], ["M9", 28.96, 84.70], ["M9", 28.96, 122.40], ["M9", 28.96, 125.90], ["M9", 28.96, 129.40], ["M9", 28.96, 132.90], ["M9", 28.96, 136.40], ["M9", 28.96, 174.10], ["M9", 28.96, 177.60], ["M9", 28.96, 181.10], ["M9", 28.96, 184.60], ["M9", 28.96, 188.10], ["M9", 72.16, 19.00], ["M9", 72.16, 22.50], ["M9", 72.16, 26.00], ["M9", 72.16, 29.50], ["M9", 72.16, 33.00], ["M9", 72.16, 70.70], ["M9", 72.16, 74.20], ["M9", 72.16, 77.70], ["M9", 72.16, 81.20], ["M9", 72.16, 84.70], ["M9", 72.16, 122.40], ["M9", 72.16, 125.90], ["M9", 72.16, 129.40], ["M9", 72.16, 132.90], ["M9", 72.16, 136.40], ["M9", 72.16, 174.10], ["M9", 72.16, 177.60], ["M9", 72.16, 181.10], ["M9", 72.16, 184.60], ["M9", 72.16, 188.10], ["M9", 115.36, 19.00], ["M9", 115.36, 22.50], ["M9", 115.36, 26.00], ["M9", 115.36, 29.50], ["M9", 115.36, 33.00], ["M9", 115.36, 70.70], ["M9", 115.36, 74.20], ["M9", 115.36, 77.70], ["M9", 115.36, 81.20], ["M9", 115.36, 84.70], ["M9", 115.36, 122.40], ["M9", 115.36, 125.90], ["M9", 115.36, 129.40], ["M9", 115.36, 132.90], ["M9", 115.36, 136.40], ["M9", 115.36, 174.10], ["M9", 115.36, 177.60], ["M9", 115.36, 181.10], ["M9", 115.36, 184.60], ["M9", 115.36, 188.10]]
 sources.VSS = [["M9", 4.16, 3.65], ["M9", 4.16, 7.15], ["M9", 4.16, 44.85], ["M9", 4.16, 48.35], ["M9", 4.16, 51.85], ["M9", 4.16, 55.35], ["M9", 4.16, 58.85], ["M9", 4.16, 96.55], ["M9", 4.16, 100.05], ["M9", 4.16, 103.55], ["M9", 4.16, 107.05], ["M9", 4.16, 110.55], ["M9", 4.16, 148.25], ["M9", 4.16, 151.75], ["M9", 4.16, 155.25], ["M9", 4.16, 158.75], ["M9", 4.16, 162.25], ["M9", 4.16, 199.95], ["M9", 4.16, 203.45], ["M9", 4.16, 206.95], ["M9", 47.36, 3.65], ["M9", 47.36, 7.15], ["M9", 47.36, 44.85], ["M9", 47.36, 48.35], ["M9", 47.36, 51.85], ["M9", 47.36, 55.35], ["M9", 47.36, 58.85], ["M9", 47.36, 96.55], ["M9", 47.36, 100.05], ["M9", 47.36, 103.55], ["M9", 47.36, 107.05], ["M9", 47.36, 110.55], ["M9", 47.36, 148.25], ["M9", 47.36, 151.75], ["M9", 47.36, 155.25], ["M9", 47.36, 158.75], ["M9", 47.36, 162.25], ["M9", 47.36, 199.95], ["M9", 47.36, 203.45], ["M9", 47.36, 206.95], ["M9", 90.56, 3.65], ["M9", 90.56, 7.15], ["M9", 90.56, 44.85], ["M9", 90.56, 48.35], ["M9", 90.56, 51.85], ["M9", 90.56, 55.35], ["M9", 90.56, 58.85], ["M9", 90.56, 96.55], ["M9", 90.56, 100.05], ["M9", 90.56, 103.55], ["M9", 90.56, 107.05], ["M9", 90.56, 110.55], ["M9", 90.56, 148.25], ["M9", 90.56, 151.75], ["M9", 90.56, 155.25], ["M9", 90.56, 158.75], ["M9", 90.56, 162.25], ["M9", 90.56, 199.95], ["M9", 90.56, 203.45], ["M9", 90.56, 206.95], ["M9", 133.76, 3.65], ["M9", 133.76, 7.15], ["M9", 133.76, 44.85], ["M9", 133.76, 48.35], ["M9", 133.76, 51.85], ["M9", 133.76, 55.35], ["M9", 133.76, 58.85], ["M9", 133.76, 96.55], ["M9", 133.76, 100.05], ["M9", 133.76, 103.55], ["M9", 133.76, 107.05], ["M9", 133.76, 110.55], ["M9", 133.76, 148.25], ["M9", 133.76, 151.75], ["M9", 133.76, 155.25], ["M9", 133.76, 158.75], ["M9", 133.76, 162.25], ["M9", 133.76, 199.95], ["M9", 133.76, 203.45], ["M9", 133.76, 206.95]]
+
+# Upper pair index bits of a beat
+[[allow]]
+what = "unread_input"
+names = ["dsc_tag[3]", "dsc_tag[4]", "dsc_tag[5]", "dsc_tag[6]", "dsc_tag[7]", "dsc_tag[8]", "dsc_tag[9]", "dsc_tag[10]"]
+reason = "a beat lands in the slots of its pair index modulo 8, so pair index bits [10:3] name the fetch only to the DMA read engine, which returns just the pairs that a fetch asked for"
 
 # Crossings between ring_clk and core_clk
 [[crossing]]

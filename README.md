@@ -12,7 +12,7 @@ The specification is in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc
 
 The RTL is frozen at 9905b2f with INFLIGHT_ENTRIES 16 and the outline of e0643d4 (die 139.590 x 209.385 um), with one change since, 2bc94b9, which rewrites the window clock gates' enables and is proven equal to the frozen RTL (`make freeze-equiv`). close17 took that RTL with flow fixes for close16's four misses (hold on input paths, one slew net, clock-pin slew at the ring reset synchronizer, and a scan chain that passed a synchronizer's first stage to the lockup latch) to GDS. The kit update ECO (kit19) replaces the banned cells of close17's layout, repairs timing under the new capacitance and routes it again in full, with guides for the link nets of split cells.
 
-**Release 1.1**, in progress, checks every returned descriptor beat against its ring's fetches by the whole pair index and the marked halves, and drops and counts in ERR_BEAT every beat that no fetch asked for (interface specification, section Checking returned beats). Release 1.0 placed a beat by its ring and dsc_tag[2:0] only, so one wrong beat from the DMA read engine could take the place of a requested one. Release 1.1 also forms each fetch's lookahead index from the ring's parse index and count ahead, so that an enable costs no ring a round-robin turn or a wait beyond the scan and the fetch pipeline (doc/plan.rst, section Ring enable (release 1.1)); in release 1.0 rings enabled while CTRL.ENABLE was 0 delayed the first fetch after it by up to about 200 cycles. The changes were reviewed before their RTL (review rows R19 to R28), and it is a functional ECO on the kit update's database: the RTL, bench and X check changes are patches in eco/fix/ applied to a copy (`make fix-src`), so that release 1.0 still builds unchanged. Its status is in the table after release 1.0's.
+**Release 1.1**, in progress, mends the one defect still open in release 1.0: there an enable wrote the start index by a pass of its own through the fetch pipeline, which took the ring's round-robin turn, and rings enabled while CTRL.ENABLE was 0 delayed the first fetch after it by up to about 200 cycles. Release 1.1 forms each fetch's lookahead index from the ring's parse index and count ahead, so that an enable costs no ring a round-robin turn or a wait beyond the scan and the fetch pipeline (doc/plan.rst, section Ring enable (release 1.1); review rows R27 and R28). It is a functional ECO on the kit update's database: the RTL and bench changes are patches in eco/fix/ applied to a copy (`make fix-src`), so that release 1.0 still builds unchanged. Release 1.1 does not check returned beats by their whole pair index: it places them by ring and dsc_tag[2:0] as release 1.0 does (interface specification, section Checking returned beats). That beat check was specified, reviewed (rows R19 to R26) and written as part of release 1.1 up to dfa5a51, but no layout of it by this ECO met timing (row R29); its patches stay in eco/beat/, outside the build and CI, and `make fix-src` applies them at dfa5a51, where they lie in eco/fix/. Release 1.1's status is in the table after release 1.0's.
 
 The Run column names the run that first measured a figure, and "and release" means that the release run gave the same figure.
 
@@ -91,7 +91,7 @@ It runs these parts side by side, each with its own log in build/ci: `signoff ru
 
 `make signoff-frozen` builds the level to GDS and runs `signoff run --record` and the project's own checks on the final database. `make signoff` does that and then `make signoff-eco`, which builds the kit update ECO on the final database (`make eco`), runs `signoff run signoff/tpe_eco.toml --record` on it and then the own checks on the ECO database (`make check-eco` and the floorplan, cell, scan shift and IR source checks). `make eco` is redone only when the content of its inputs changes (the frozen database, the derived kit, the ECO scripts, the flow's settings and constraints, and the margins). `make eco-route` restarts the ECO from its written global route and `make eco-timing` from its routed database, for a run that was stopped there. `make handoff` writes the views of the final database for the top level, and `make handoff-eco` those of the ECO database, extracted with the updated kit's rules. Flow stages are targets of their own (`make synth`, `make place`, `make cts`, `make global-route`, `make route`, `make timing-eco`, `make final`), each redone only when the content of its inputs changes, and `FLOW_WORK` names the build folder. Make runs each flow stage on the thread count of the release run, 8 threads up to global routing and 14 from detailed routing on, with every session of the kit update ECO on 14, whatever NUM_CORES says, because the router's result can change with its thread count. `FLOW_THREADS=N` runs every stage on N threads instead, for a run that need not repeat the recorded databases, and a stage built that way is not built again when the count changes back. NUM_CORES sets the threads of the hand-off views only. Earlier runs used other counts: gap16 and close16 routed on 10 threads, kit17's ECO ran on 8 and kit18's setup repair on 4. `make signoff-frozen` and `make signoff-eco` run sign-off on 8 jobs unless SIGNOFF_JOBS is set. Pass SIGNOFF_JOBS in the environment, not on make's command line, where it would count as a flow setting. Other targets: `make lint`, `make check-mode-rejects` (the ECO stages' mode check on the placed design, and on a copy with the clock gates' SE pins held at 1, which it must reject), `make check-cells`, `make scan-shift`, `make update-power-sources` (writes the IR sources for a new floorplan into the sign-off configuration), and `make help`.
 
-Release 1.1 has targets of its own. `make fix-src` applies the patches in eco/fix/ to a copy of the frozen sources in build/fix/src, which level tpe_fix reads (eco/fix/design.json). `make fix-eco` synthesizes that copy with the frozen settings and patches the changed cones into the kit update's database, redone only when the content of its inputs changes, and `make fix-route` restarts it from its global route, where it destroys every signal wire and routes the whole design again in one session before the threshold voltage swaps, the report and the GDS. eco/fix_open_nets.tcl with eco/fix/route_pins.txt (run by `make fix-route` up to 3fec95b) and eco/fix_open_landings.tcl (at 32e13d3) opened chosen nets before the earlier incremental routes; the flow no longer runs them. `make update-fix-except` writes the new flops and removed cells into signoff/tpe_fix.except.toml, which the configuration includes as its [frozen] exceptions. `make signoff-fix` runs `signoff run signoff/tpe_fix.toml --record` on the result with the own checks (`make check-fix`, `make check-fix-except`, the X check and freeze proof of the patched RTL, and the floorplan, cell, scan shift and IR source checks), and `make handoff-fix` writes its views in release 1.1's form. `make test-fix`, `make fix-mutants` and their `-rejects` targets test the patched RTL and bench.
+Release 1.1 has targets of its own. `make fix-src` applies the patches in eco/fix/ to a copy of the frozen sources in build/fix/src, which level tpe_fix reads (eco/fix/design.json). `make fix-eco` synthesizes that copy with the frozen settings and patches the changed cones into the kit update's database, redone only when the content of its inputs changes, and `make fix-route` restarts it from its global route, where it destroys every signal wire and routes the whole design again in one session before the threshold voltage swaps, the report and the GDS. eco/fix_open_nets.tcl with eco/fix/route_pins.txt (run by `make fix-route` up to 3fec95b) and eco/fix_open_landings.tcl (at 32e13d3) opened chosen nets before the earlier incremental routes; the flow no longer runs them. eco/beat/ holds the beat check's RTL, bench and X check patches and its mutant list, which `make fix-src`, `make xcheck-fix` and `make fix-mutants` used at dfa5a51 (from eco/fix/ and tests/cases/fix_mutants.txt there); nothing runs them now. `make update-fix-except` writes the new flops and removed cells into signoff/tpe_fix.except.toml, which the configuration includes as its [frozen] exceptions. `make signoff-fix` runs `signoff run signoff/tpe_fix.toml --record` on the result with the own checks (`make check-fix`, `make check-fix-except`, the X check and freeze proof of the patched RTL, and the floorplan, cell, scan shift and IR source checks), and `make handoff-fix` writes its views in release 1.1's form. `make test-fix`, `make fix-mutants` and their `-rejects` targets test the patched RTL and bench.
 
 | Folder | Contents |
 | --- | --- |
@@ -101,7 +101,7 @@ Release 1.1 has targets of its own. `make fix-src` applies the patches in eco/fi
 | constraints/ | SDC by clock and interface, entry points func.sdc, shift.sdc and flow.sdc |
 | flow/ | ORFS settings by stage and the project's hooks |
 | scripts/ | flow, floorplan, cell, freeze and scan shift checks, IR drop by layer, hand-off views, layout picture |
-| eco/ | the kit update: derived kit, ECO stage, its check; release 1.1's patches (eco/fix/), functional ECO stage and its check |
+| eco/ | the kit update: derived kit, ECO stage, its check; release 1.1's patches (eco/fix/), functional ECO stage and its check; the beat check's patches, not built (eco/beat/) |
 | signoff/ | sign-off configuration, the specification's limits and the open items |
 | tests/ | inputs that the project's own checks must reject, and the four-state bench |
 | runs/ | run table, run records and pictures |
