@@ -924,9 +924,9 @@ review row R29), is not in release 1.1.
   sign-off configuration includes, and ``make check-fix-except`` compares
   the committed file with the lists of the database that is signed off.
 
-The patched RTL synthesizes to 64,076 cells, where the frozen RTL gave 59,229
+The patched RTL synthesizes to 58,966 cells, where the frozen RTL gave 59,229
 (both with the frozen settings), so release 1.1's planned size is the frozen
-planned size scaled by that ratio, 65,655 x 64,076 / 59,229 = 71,028, and
+planned size scaled by that ratio, 65,655 x 58,966 / 59,229 = 65,363, and
 ``make check-cells`` holds the ECO's database to it within 10%.
 
 RTL freeze

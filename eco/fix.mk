@@ -235,7 +235,7 @@ check-fix-except-rejects: fix-except
 
 # Release 1.1's planned size, the frozen planned size scaled by the synthesized netlists' cell counts
 # (doc/plan.rst, section Functional ECO)
-FIX_PLANNED_INSTANCES := 71028
+FIX_PLANNED_INSTANCES := 65363
 
 # Sign off the functional ECO on the updated kit, then run the project's own checks on it. Each own
 # check runs even when another fails, and make fails at the end if any did.
