@@ -242,6 +242,16 @@ decap. Area is standard cells plus the six macros.
      - 0 after the router's passes
      - as close17
      - 66,012, as close17
+   * - `fix29 <fix29.rst>`_
+     - release 1.1 patch of 1afe012 (the enable mend alone); frozen RTL and flow rebuilt from an empty build folder
+     - patched RTL's function checks and synthesis; frozen level rebuilt to GDS, equal to clean26; kit update ECO rebuilt; the enable mend's ECO not yet run
+     - not measured for release 1.1
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
    * - `fix28 <fix28.rst>`_
      - release 1.1 patch of 523097c; ECO scripts of 3f4d9ed (placed before the repair), trial fixt3 of 27dcfa1's global route session, trial fixt4 of the whole stage as committed with the record
      - release 1.1's ECO routed in detail to no violation, timing stage stopped on a refused resize; fixt3 repaired on the global route

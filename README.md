@@ -49,16 +49,17 @@ The Run column names the run that first measured a figure, and "and release" mea
 | Kit update ECO: IR drop, slew, instances, SLVT | as for the frozen level | 1.86% on VDD and 1.76% on VSS; worst slew 0.2917 ns at SS; 66,581 instances (+1.4% of the planned size); SLVT 2.7% | [kit19](runs/kit19.rst) and release | as above |
 | Hand-off views | GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC by mode and the register map, for the frozen and the ECO database | both sets written from the release build, 18 of 18 checks of the job passing on each (`make handoff`, `make handoff-eco`) | [close17](runs/close17.rst), [kit19](runs/kit19.rst) and release ([clean20](runs/clean20.rst)) | release: 9889eb8 |
 
-Release 1.1, functional ECO on the kit update's database (runs [fix21](runs/fix21.rst), [fix22](runs/fix22.rst), [mend26](runs/mend26.rst), [fix27](runs/fix27.rst) and [fix28](runs/fix28.rst)):
+Release 1.1, functional ECO on the kit update's database. Rows of run [fix29](runs/fix29.rst) are of the enable mend alone (eco/fix/ at 1afe012); rows of runs [fix21](runs/fix21.rst) to [fix28](runs/fix28.rst) are of the earlier patch set with the beat check (now eco/beat/):
 
 | Target | Specification | Measured | Run | Commit |
 | --- | --- | --- | --- | --- |
-| Bench on the patched RTL | every run passes | 12 of 12 runs pass, with a case for every outcome of the beat check (9 of them fail on release 1.0's RTL) and the two enable cases, whose fetch comes 20 and 22 cycles after the doorbell (bound 24) and in round-robin order, where the first form of 1.1 gave 205 cycles and the order 2 4 6 9 5 | [fix21](runs/fix21.rst), [mend26](runs/mend26.rst) | 523097c |
-| Sign-off's lock, design, bench, coverage and mutants on level tpe_fix | pass | pass: lines 99.75%, branches 98.98%, mutants 29 of 30 and 20 of 20; the one survivor is release 1.0's `u_cdc.release_wait` | [mend26](runs/mend26.rst) | 523097c |
-| Mutants of the new logic | every one caught | 16 of 18 caught by the bench and 1 by the X check (`make fix-mutants`, 18 mutants of the beat check and the enable); `range_ignored` survives as listed, equivalent by reasoning; a mutant that changes nothing makes the check fail | [fix21](runs/fix21.rst), [mend26](runs/mend26.rst) | 523097c |
-| Modules that the patch leaves alone | equal to the freeze | 11 of 15 byte for byte equal (`make freeze-equiv-fix`) | [mend26](runs/mend26.rst) | 523097c |
-| Frozen check of tpe_fix: ports, pins, pin order, outline, clock tree, placement, V7 to M9 | unchanged but for the new flops and removed cells, each listed | 11 of 11 items passed on the first form's global-route database, with the 140 new flops and 332 removed cells that eco/fix_except.tcl listed (`make check-fix-except`); the committed list is that form's and must be written again from the ECO of the current patch | [fix22](runs/fix22.rst) | 6ea17ce |
-| Sign-off of the ECO database on the updated kit | SIGNOFF PASS tpe_fix | not run: no routed database of the ECO meets timing. With the new cells placed before the repair, the global route's overflow fell from 10,480 to 8 and the detailed route of every signal net reached no violation after 12 passes (1 h 30 min), but the routed database missed setup by 1,625.6 ps (hold by 76.5 ps), where the estimate from the placement gave −17.7 ps: the global route took its overflow off by detours of four to six times the nets' length in the west column and the shadow channel. Repaired on the global route, the same placement still missed setup by 503.0 ps (trial fixt3), and a new placement whose global route had no overflow by 950.9 ps (trial fixt4) | [fix28](runs/fix28.rst) | 3f4d9ed; fixt3: 27dcfa1; fixt4: the record's commit |
+| Bench on the patched RTL | every run passes | 12 of 12 runs pass; the two enable cases give the fetch 20 and 22 cycles after the doorbell (bound 24) and round-robin order, and fail on release 1.0's RTL (205 cycles; order 2 4 6 9 5) | [fix29](runs/fix29.rst) | 1afe012 |
+| Sign-off's lock, design, bench, coverage and mutants on level tpe_fix | pass | pass: lines 99.74%, branches 98.96%, mutants 29 of 30 and 20 of 20; the one survivor is release 1.0's `u_cdc.release_wait` | [fix29](runs/fix29.rst) | 1afe012 |
+| Mutants of the new logic | every one caught | 5 of 5 caught by the bench (`make fix-mutants`); a mutant that changes nothing makes the check fail | [fix29](runs/fix29.rst) | 1afe012 |
+| Modules that the patch leaves alone | equal to the freeze | 12 of 15 byte for byte equal (`make freeze-equiv-fix`) | [fix29](runs/fix29.rst) | 1afe012 |
+| Frozen check of tpe_fix: ports, pins, pin order, outline, clock tree, placement, V7 to M9 | unchanged but for the new flops and removed cells, each listed | not run on the enable mend's ECO; signoff/tpe_fix.except.toml is still the list of the beat check's first form (run fix22) and must be written again from the ECO database | | |
+| Sign-off of the ECO database on the updated kit | SIGNOFF PASS tpe_fix | not run: the enable mend's ECO has not been laid out yet. Run fix29 rebuilt the frozen level and the kit update ECO from an empty build folder (every frozen database equal to the record) before `make fix-eco` could start | [fix29](runs/fix29.rst) | |
+| Layouts of the patch set with the beat check | | no layout met timing: routed, run fix28 missed setup by 1,625.6 ps and hold by 76.5 ps; on trial fixt4's global route without overflow, after its repair, setup missed by 950.9 ps | [fix28](runs/fix28.rst) | 3f4d9ed; fixt4: dfa5a51 |
 | DRT-1231 stops of the incremental route | none | none in the 7 passes and part of an eighth that ran: the nets with a wire end cut on a routing cell line over a pin away from its preferred access point were opened first (8 nets, among them every pin seen to stop a route; eco/fix_open_landings.tcl). The flow no longer routes incrementally, so it no longer runs the check | [fix27](runs/fix27.rst) | 32e13d3 |
 | ECO stages' hold checks in mode shift (timing ECO, kit update ECO) | every register timed, as sign-off does | 10,681 of 10,681 register clock pins clocked in both modes (6,862 had no clock in mode shift before); the frozen level and the kit update ECO rebuilt with the corrected check equal the recorded databases byte for byte (`make check-mode-rejects` fails with the clock gates' SE pins held) | [clean26](runs/clean26.rst) | da6cb38 |
 
@@ -67,9 +68,9 @@ Release 1.1, functional ECO on the kit update's database (runs [fix21](runs/fix2
 Closed: release 1.0, whose release run from a clean checkout signed off both levels and passed the release bars on both (runs clean18 to clean20); the frozen RTL at INFLIGHT_ENTRIES 16 and its one proven change, the reference model and the bench (every run passes on the RTL and on the synthesized and final netlists, with coverage and mutants above their bars and the ERR_BEAT bound after a ring's disable checked, review row R18), equivalence of the final netlist, constraints for modes func and shift, and the whole frozen level to GDS with SIGNOFF PASS (run close17, and the release run). The hand-off views are built on the release build's final database (`make handoff`, all 18 of its checks pass). The project's own checks pass on that database: the four-state reset run (`make xcheck`), the freeze proof (`make freeze-equiv`), the floorplan and scan targets with the reserved M7 tracks (`make check-floorplan`), the instance count against the planned size and the SLVT share (`make check-cells`), the scan shift through every chain (`make scan-shift`) and the IR sources (`make check-power-sources`). The kit update ECO gives SIGNOFF PASS on the updated kit (run kit19, and the release run), with its own checks (`make check-eco` and the floorplan, cell, scan shift and IR source checks) passing on its database and its hand-off views built and checked (`make handoff-eco`). The timing ECO and the kit update ECO count hold in mode shift with every register clocked (`make check-mode-rejects`), and the frozen level and the kit update ECO rebuilt with that check equal the recorded databases byte for byte ([clean26](runs/clean26.rst)). Each own check is seen to fail on a bad input by its `-rejects` target.
 
 Open:
-- Release 1.1 is not signed off. Its specification, review, RTL patch (the beat check and the enable), bench and ECO stage are written and its function checks pass ([mend26](runs/mend26.rst)). The ECO stage now places the new cells before it repairs them and rebuffers their nets, and its detailed route converges ([fix28](runs/fix28.rst)), but no placement of the new cells has yet given a global route without long detours: the global route of fix28 held its overflow to 8 by routing nets of 73 to 118 um over 350 to 490 um in the west column and the shadow channel ([picture](runs/fix28_place.png)), where the beat check's selection of 37 bits of each ring's state gathers wires from the rings' registers. The routed database missed setup by 1,625.6 ps, and the stage's repair on the global route still left −503.0 ps (trial fixt3); in trial fixt4 the global route had no overflow at all, and after its repair and the incremental route setup still missed by 950.9 ps, estimated from the global route. Before any detour, seven tenths of the vertical overflow lies in the west column between y = 60 and 90 um. The global route session now reports timing estimated from the global route, so the next placement is judged there before a detailed route. So tpe_fix's sign-off, `make check-fix` and `make check-fix-except` on its database, the regenerated [frozen] exceptions (signoff/tpe_fix.except.toml is still the first form's), the hand-off set (`make handoff-fix`), sign-off's equivalence check of the ECO netlist (which proves the change list complete) and the release run of 1.1 are still to come.
+- Release 1.1 is not signed off. Since 1afe012 it carries the enable mend alone, whose RTL, bench, mutants, X check and freeze proof pass ([fix29](runs/fix29.rst)); the beat check is out of it (review row R29). Its functional ECO on the kit update's database (`make fix-eco`, then `make update-fix-except`, `make signoff-fix` and `make handoff-fix`) has not yet run to a result: this machine's build folder began empty, and rebuilding the frozen level and the kit update ECO took the session. So tpe_fix's sign-off, `make check-fix` and `make check-fix-except` on its database, the regenerated [frozen] exceptions (signoff/tpe_fix.except.toml is still the beat check's first form's), the hand-off set, sign-off's equivalence check of the ECO netlist and the release run of 1.1 are still to come. The ECO method is the one that routed the larger patch set to no violation ([fix28](runs/fix28.rst)): new cells placed around the held start cells, repaired on the placement and again on a global route of every signal net, then a detailed route of every signal net.
 - `make fix-route` now routes every signal net again in detail, as the kit update ECO does, where the functional ECO was meant to route only the changed nets. The incremental route stopped with DRT-1231 in runs kit17, fix22 and mend26 because the router had cut a wire at a window edge over a scan flop's long M2 pin, away from the pin's access points. With those nets opened it ran without a stop but did not converge on this placement ([fix27](runs/fix27.rst)). Whether it converges once the global route has no overflow has not been tried. The check that found those nets reads only each pin's preferred access point.
-- One mutant of the new logic is equivalent by reasoning, because the in-ring term of the whole-index match is redundant logic.
+- Release 1.1 leaves the beat check out, so a returned beat is still placed by its ring and dsc_tag[2:0] only, and one wrong beat from the DMA read engine can take the place of a requested one, as in release 1.0 (interface specification, section Checking returned beats; integration guide, the DMA read engine's duties). The beat check's patches (eco/beat/, run at dfa5a51) pass their bench, but no layout of them by the functional ECO met timing (review row R29): a layout of them needs another placement of its new logic or a check made in each ring.
 - The release run of 1.1 has not been made. On this session's machine the frozen flow from an empty build folder to GDS took about 1 h 55 min and the kit update ECO 1 h 15 min, half the records' time or less, with the router using less than half their CPU time for the same passes ([clean26](runs/clean26.rst)). With release 1.1's ECO and the three sign-off runs still to be timed, one `make signoff` would take at least 4 hours at that speed.
 - Release 1.0 keeps the enable's start index pass (review rows R27 and R28), so its rings enabled while CTRL.ENABLE is 0 delay the first fetch after it, by about 3 to 4 cycles each.
 - The fetch order test of the enable fix requires round-robin order from the second fetch, because which two fetches wait for dfq_ready depends on the scan's phase; with the bench's doorbells in consecutive cycles it saw 4 6 9 2 5, not the order 2 4 5 6 9 that spaced doorbells give ([mend26](runs/mend26.rst)).
