@@ -75,17 +75,29 @@ threads up to the global route, 14 from the detailed route on, started at
 clean19. The frozen level took from 00:22 to about 03:35, beside the
 checks above and one CI run.
 
-The kit update ECO's global route, 6_eco_grt.odb, equals clean26's by sha1
-(c7308acd…). Its detailed route printed 19,670, 2,521, 1,597 and 37
-violations after its first four passes.
+The kit update ECO's databases equal clean26's by sha1: 6_eco_grt.odb
+(c7308acd…), 6_eco_routed.odb (8a66244e…), 6_final.odb (f349773c…),
+6_final.v (16e59d3a…) and 6_final.def (dcec7004…). Its detailed route
+reached no violation (19,670, 2,521, 1,597 and 37 after the first four
+passes). It ended at about 05:50, so release 1.0's rebuild took about
+5 h 28 min here, beside the checks above and one CI run.
 
 Not run
 =======
 
-``make fix-eco`` on the enable mend was chained to start when the kit
-update ECO ended. No figure of its layout is in this record: the rebuild of
-release 1.0 from an empty build folder took the session, and the session
-ended before the ECO gave its first estimate. The ECO's placement, its
+``make fix-eco`` on the enable mend started when the kit update ECO ended.
+No figure of its layout is in this record: the rebuild of release 1.0 from
+an empty build folder took the session, and the session ended before the
+ECO gave its first estimate. The ECO's placement, its
 timing on the global route, the detailed route, tpe_fix's sign-off, the
 [frozen] exceptions, the own checks on the database and the hand-off set all
 remain to be run.
+
+What the ECO's first minutes printed, before the session ended: the patch
+changes 156 signals of the ring scheduler and the fetch unit
+(eco/fix_changes.sh); the new netlist has 17 registers that the database
+lacks and 52 under other names; 383 registers are rewritten, 562 register,
+macro, clock gate and output inputs change, and the changed cones hold 5,136
+cells, against 12,552 in run mend26's ECO with the beat check; 17 scan flops
+are added and 2,535 cells that drive nothing are removed. No placement,
+timing or route of it was reached.
